@@ -13,6 +13,7 @@ SHELL       := /bin/bash
 export LEVEL
 export RTL_DIR := $(CURDIR)/rtl
 export TMPDIR  := /tmp
+export PYTHON_EXE ?= python3
 
 OPENROAD := openroad -no_init -exit
 
@@ -25,12 +26,18 @@ SDC    := $(wildcard constraints/$(LEVEL)_*.sdc)
 BLOCKS := $(filter-out $(BUILD)/views/%,$(wildcard build/*/views/*))
 hook    = $(wildcard flow/$(LEVEL)/$(1).tcl)
 
-SYNTH_IN     := $(COMMON) flow/synth.tcl flow/abc_speed.script $(wildcard rtl/*.sv)
+SYNTH_IN     := flow/setup.tcl flow/$(LEVEL)/settings.tcl flow/synth.tcl flow/abc_speed.script \
+                $(call hook,synth_post) $(wildcard rtl/*.sv)
 FLOORPLAN_IN := $(COMMON) flow/floorplan.tcl flow/scan.tcl $(call hook,floorplan) $(SDC) $(BLOCKS) $(BUILD)/synth.v
 PDN_IN       := $(COMMON) flow/pdn.tcl $(call hook,pdn) $(BUILD)/floorplan.odb
-GLOBAL_IN    := $(COMMON) flow/global_place.tcl $(call hook,place) $(SDC) $(BUILD)/pdn.odb
-PLACE_IN     := $(COMMON) flow/place.tcl $(call hook,place) $(SDC) $(BUILD)/global_place.odb
-VIEWS_IN     := $(COMMON) flow/views.tcl $(call hook,views) $(SDC) $(BUILD)/place.odb
+GLOBAL_IN    := $(COMMON) flow/global_place.tcl $(SDC) $(BUILD)/pdn.odb
+# A level's own place.tcl, where there is one, replaces both placement
+# stages and starts from the power grid
+PLACE_SCRIPT := $(or $(call hook,place),flow/place.tcl)
+PLACE_FROM   := $(if $(call hook,place),pdn,global_place)
+
+PLACE_IN     := $(COMMON) $(PLACE_SCRIPT) flow/layout_image.py $(SDC) $(BUILD)/$(PLACE_FROM).odb
+VIEWS_IN     := $(COMMON) flow/views.tcl $(SDC) $(BUILD)/place.odb
 
 # A stage reruns when the hash of its inputs changes, never on dates alone:
 # the hash file is rewritten only when its content differs
@@ -67,19 +74,30 @@ $(STAMPS)/pdn.hash: $(STAMPS)/floorplan.done FORCE
 $(STAMPS)/global_place.hash: $(STAMPS)/pdn.done FORCE
 	$(call hash_inputs,$(GLOBAL_IN))
 
-$(STAMPS)/place.hash: $(STAMPS)/global_place.done FORCE
+$(STAMPS)/place.hash: $(STAMPS)/$(PLACE_FROM).done FORCE
 	$(call hash_inputs,$(PLACE_IN))
 
 $(STAMPS)/views.hash: $(STAMPS)/place.done FORCE
 	$(call hash_inputs,$(VIEWS_IN))
 
 # Yosys runs synthesis, OpenROAD every later stage
-TOOL_synth := yosys -c
+TOOL_synth   := yosys -c
+SCRIPT_place := $(PLACE_SCRIPT)
 
 $(STAMPS)/%.done: $(STAMPS)/%.hash
 	@mkdir -p $(LOGS) $(BUILD)/reports
-	/usr/bin/time -f '$* %e s' $(or $(TOOL_$*),$(OPENROAD)) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
+	/usr/bin/time -f '$* %e s' $(or $(TOOL_$*),$(OPENROAD)) $(or $(SCRIPT_$*),flow/$*.tcl) > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
 	@tail -1 $(LOGS)/$*.log
+	touch $@
+
+# Each timing view is written in a session with its corner alone
+$(STAMPS)/views.done: $(STAMPS)/views.hash
+	@mkdir -p $(LOGS)
+	for corner in ss ff tt; do \
+	  VIEW_CORNER=$$corner /usr/bin/time -f "views $$corner %e s" $(OPENROAD) flow/views.tcl \
+	    > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  tail -1 $(LOGS)/views_$$corner.log; \
+	done
 	touch $@
 
 # ----------------------------------------------------------------------------

@@ -189,7 +189,9 @@ proc check_supplies {stage} {
     set options [expr {$stage in {floorplan pdn global_place} ? "-floorplanning" : ""}]
     set report  $build_dir/reports/${stage}_grid_$name.rpt
     file delete $report
-    check_power_grid -net $name {*}$options -error_file $report
+    if {[catch {check_power_grid -net $name {*}$options -error_file $report} message]} {
+      lappend faults "$name: $message"
+    }
     if {[file exists $report] && [file size $report] > 0} {
       lappend faults "$name is not in one piece, see $report"
     }

@@ -148,7 +148,7 @@ report_unit_cells $reports/floorplan_cells.rpt
 
 # A level either fixes its die or has it derived from the utilization target
 # and aspect ratio. Taps are estimated at one for every tap distance in each
-# row, plus four for the row ends, so the measured figure lands on target.
+# row, plus two for the row ends, so the measured figure lands on target.
 set row_height [ord::dbu_to_microns [[[ord::get_db] findMaster $tap_cell] getHeight]]
 
 if {![info exists die_width]} {
@@ -162,9 +162,9 @@ if {![info exists die_width]} {
   set core_height [expr {$rows * $row_height}]
   set tap_width   [ord::dbu_to_microns [[[ord::get_db] findMaster $tap_cell] getWidth]]
   set core_width  [expr {$core_area / $core_height}]
-  set taps        [expr {$rows * ($core_width / $tap_distance + 4)}]
+  set taps        [expr {$rows * ($core_width / $tap_distance + 2)}]
   set core_width  [expr {($area + $taps * $tap_width * $row_height) / $target_util / $core_height}]
-  set die_width   [expr {$width_step * ceil($core_width / $width_step)}]
+  set die_width   [expr {$width_step * round($core_width / $width_step)}]
   set die_height  [expr {$core_height + 2 * $core_margin}]
 }
 

@@ -9,6 +9,7 @@ source $flow_dir/reports.tcl
 set_thread_count 8
 
 load_stage pdn {ss}
+set_repair_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_clock_layer
 
 # ----------------------------------------------------------------------------

@@ -11,6 +11,7 @@ set_thread_count 8
 set reports $build_dir/reports
 
 load_stage global_place {ss}
+set_repair_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_clock_layer
 estimate_parasitics -placement
 
@@ -71,11 +72,24 @@ report_utilization $reports/place_util.rpt
 report_unit_cells $reports/place_cells.rpt
 set slvt_share [report_vt_share $reports/place_vt.rpt]
 
+write_layout_boxes $build_dir/place_boxes.txt
+exec $::env(PYTHON_EXE) $flow_dir/layout_image.py $build_dir/place_boxes.txt \
+  $reports/place_layout.png > $reports/place_layout_legend.txt
+
 set summary [open $reports/place_summary.rpt w]
 write_slack $summary placement
 
 # Global route estimate, and the slack that its parasitics give
-global_route -congestion_report_file $reports/place_congestion.rpt -allow_congestion -verbose
+tee -file $reports/place_congestion.rpt {
+  global_route -congestion_report_file $reports/place_congestion_markers.rpt -allow_congestion -verbose
+}
+set handle [open $reports/place_congestion.rpt]
+if {![regexp {\nTotal\s+\d+\s+\d+\s+\S+%\s+\d+ / +\d+ / +(\d+)} [read $handle] -> overflow]} {
+  error "place: no total overflow in $reports/place_congestion.rpt"
+}
+close $handle
+puts $summary [format "%-32s %8d" "global route overflow" $overflow]
+
 estimate_parasitics -global_routing
 write_slack $summary "global route"
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \

@@ -108,3 +108,45 @@ proc report_vt_share {file} {
   set slvt [expr {[dict exists $counts SL] ? [dict get $counts SL] : 0}]
   return [expr {double($slvt) / $total}]
 }
+
+# Boxes of the die, macros, taps, cells by unit and pins, in um, for a
+# picture of the layout
+proc write_layout_boxes {file} {
+  set block  [ord::get_db_block]
+  set handle [open $file w]
+  set box [$block getDieArea]
+  puts $handle [layout_box die die $box]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set kind macro
+      set unit macro
+    } elseif {[is_tap $master]} {
+      set kind tap
+      set unit tap
+    } else {
+      set kind cell
+      if {![regexp {^([^/]+)/} [string map {\\ {}} [$inst getName]] -> unit]} {
+        set unit top
+      }
+      regsub {^g_([a-z]+)\[(\d+)\]\..*$} $unit {\1\2} unit
+    }
+    puts $handle [layout_box $kind $unit [$inst getBBox]]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          puts $handle [layout_box pin pin $box]
+        }
+      }
+    }
+  }
+  close $handle
+}
+
+proc layout_box {kind unit box} {
+  return [format "%s %s %.3f %.3f %.3f %.3f" $kind $unit \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}

@@ -144,10 +144,10 @@ proc read_corner_libs {corners} {
 
 # Views of hardened blocks below this level, from settings
 proc block_libs {corner} {
-  global block_views
+  global block_views corner_code
   set files {}
   foreach {name folder} $block_views {
-    lappend files $folder/${name}_$corner.lib
+    lappend files $folder/${name}_[dict get $corner_code $corner].lib
   }
   return $files
 }
@@ -211,11 +211,11 @@ proc load_stage {stage {corners {ss ff}}} {
   read_db [stage_file $stage]
   read_sdc_strict $sdc_files
   set_parasitic_model
-  set_repair_cells
 }
 
 # Repair and sizing keep to the synthesis exclusions, except that scan flops
-# and clock gates may be resized. SLVT stays out until repair_timing.
+# and clock gates may be resized, and to LVT. A stage that lets SLVT in
+# releases it itself.
 proc set_repair_cells {} {
   global dont_use
   foreach pattern $dont_use {

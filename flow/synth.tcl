@@ -49,8 +49,8 @@ hierarchy -check -top $design
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
-# The level's units keep their own modules, so reports and register names
-# follow the RTL. Everything inside a unit is flattened, because constants
+# The level's units keep their own modules, so that reports follow the
+# RTL's units. Everything inside a unit is flattened, because constants
 # that cross a module boundary are otherwise mapped as tie cells into live
 # adder and multiplier logic.
 setattr -mod -set keep_hierarchy 1 $design/* %M
@@ -73,6 +73,10 @@ set dont_use_args {}
 foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
 }
+
+# Registers are named after the signal that they hold, so that timing
+# reports name RTL registers ("rename" alone is Tcl's own command)
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 set seq_lib [lsearch -inline -glob $ss_libs *SEQ_LVT_SS*]
 dfflibmap -liberty $seq_lib {*}$dont_use_args

@@ -92,9 +92,13 @@ check=scripts/check_floorplan.tcl
 run_case rotate    rotate    "$placed" $check fail '^FAIL  orientation '
 run_case overlap   overlap   "$placed" $check fail '^FAIL  macros '
 run_case halo      halo      "$placed" $check fail '^FAIL  keep-out '
+run_case halo-movable halo-movable "$placed" $check fail '^FAIL  keep-out '
 run_case pin-south pin-south "$placed" $check fail '^FAIL  pins '
 run_case pin-swap  pin-swap  "$placed" $check fail '^FAIL  pin-groups '
 run_case layer     layer     "$placed" $check fail '^FAIL  layers '
+run_case wire-m6   wire-m6   "$placed" $check pass '^PASS  layers .* 1 routed nets'
+run_case wire-m7   wire-m7   "$placed" $check fail '^FAIL  layers '
+run_case strap-m7  strap-m7  "$placed" $check fail '^FAIL  layers '
 run_case non-scan  non-scan  "$placed" $check fail '^FAIL  scan-flops '
 
 # Chains: open SI pins while the settings claim stitching, a good stitch,

@@ -176,6 +176,30 @@ switch $mutation {
     $bpin setPlacementStatus PLACED
     puts "mutate: wr_valid given a shape on M7"
   }
+  wire-m6 -
+  wire-m7 {
+    set net [[$block findBTerm wr_valid] getNet]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [$tech findLayer M6] ROUTED
+    $encoder addPoint [expr {100 * $dbu}] [expr {20 * $dbu}]
+    $encoder addPoint [expr {110 * $dbu}] [expr {20 * $dbu}]
+    if {$mutation eq "wire-m7"} {
+      $encoder newPath [$tech findLayer M7] ROUTED
+      $encoder addPoint [expr {100 * $dbu}] [expr {21 * $dbu}]
+      $encoder addPoint [expr {100 * $dbu}] [expr {30 * $dbu}]
+    }
+    $encoder end
+    puts "mutate: [$net getName] given a wire up to [string range $mutation end-1 end]"
+  }
+  strap-m7 {
+    set net [$block findNet VDD]
+    set swire [lindex [$net getSWires] 0]
+    odb::dbSBox_create $swire [$tech findLayer M7] [expr {100 * $dbu}] [expr {2 * $dbu}] \
+      [expr {101 * $dbu}] [expr {40 * $dbu}] STRIPE
+    puts "mutate: VDD given a strap on M7"
+  }
   non-scan {
     foreach flop [$block getInsts] {
       if {[string match SDFHx1* [[$flop getMaster] getName]]} {

@@ -132,8 +132,8 @@ for name in $steps; do
 done
 
 echo
-grep -h -E '^(SIGNOFF |figures:|LATENCY |FIGURE (utilization_pct|slvt_share_pct|latency)|CHECK |SELFTEST |UTILIZATION |VT )' \
-  $out/*.log 2>/dev/null | sed 's/^/  /'
+grep -H -E '^(SIGNOFF |figures:|LATENCY |FIGURE (utilization_pct|slvt_share_pct|latency)|CHECK |SELFTEST |UTILIZATION |VT )' \
+  $out/*.log 2>/dev/null | sed -E 's|^[^:]*/([a-z_]+)\.log:|  \1: |'
 echo
 echo "ci: $(( $(date +%s) - start )) s"
 echo "ci: $passed passed, $failed failed"

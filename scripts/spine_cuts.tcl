@@ -51,6 +51,8 @@ set middle  [expr {([$die yMin] + [$die yMax]) / 2}]
 set south_top    ""
 set north_bottom ""
 set partitions 0
+set south_spans {}
+set north_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "vai_partition"} {
     continue
@@ -62,8 +64,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {([$box yMin] + [$box yMax]) / 2 < $middle} {
     set south_top [expr {$south_top eq "" ? [$box yMax] : max($south_top, [$box yMax])}]
+    lappend south_spans [list [$box xMin] [$box xMax]]
   } else {
     set north_bottom [expr {$north_bottom eq "" ? [$box yMin] : min($north_bottom, [$box yMin])}]
+    lappend north_spans [list [$box xMin] [$box xMax]]
   }
 }
 if {$partitions != 4 || $south_top eq "" || $north_bottom eq ""} {
@@ -87,6 +91,24 @@ proc spine_tracks {layer_name low high} {
     }
   }
   return $count
+}
+
+# A cut counts where partitions lie both north and south of the spine. In
+# the channel between them nets can also cross beside the partitions, so
+# cuts there are listed but not judged.
+proc covered {spans x} {
+  foreach span $spans {
+    lassign $span low high
+    if {$low < $x && $x < $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spine_only {x} {
+  global south_spans north_spans
+  return [expr {[covered $south_spans $x] && [covered $north_spans $x]}]
 }
 
 set m4_tracks [spine_tracks M4 $south_top $north_bottom]
@@ -167,7 +189,7 @@ set busiest_x 0
 foreach event $events {
   lassign $event x change
   incr open $change
-  if {$open > $busiest} {
+  if {$open > $busiest && [spine_only [expr {$x + 1}]]} {
     set busiest $open
     set busiest_x $x
   }
@@ -200,8 +222,13 @@ puts $handle [format "busiest cut    x %.3f um, %d nets, %.0f%% of the half-trac
 puts $handle ""
 puts $handle [format "%10s %8s %8s" "x_um" "nets" "pct"]
 for {set x $step} {$x < $width_um} {set x [expr {$x + $step}]} {
-  set count [crossing $spans [ord::microns_to_dbu $x]]
-  puts $handle [format "%10.1f %8d %8.0f" $x $count [expr {100.0 * $count / $capacity}]]
+  set x_dbu [ord::microns_to_dbu $x]
+  set count [crossing $spans $x_dbu]
+  if {[spine_only $x_dbu]} {
+    puts $handle [format "%10.1f %8d %8.0f" $x $count [expr {100.0 * $count / $capacity}]]
+  } else {
+    puts $handle [format "%10.1f %8d %8s" $x $count "channel"]
+  }
 }
 puts $handle ""
 puts $handle "nets at the busiest cut, by name"

@@ -10,9 +10,12 @@ set block_views   {}
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# ABC's delay target is the 1000 ps period less the flop's clock-to-output
+# and setup time, the uncertainty, the 5% derate and about 100 ps that ABC
+# reads fast against OpenSTA
 set synth_blackboxes   {}
 set clock_gate_min     8
-set abc_target_ps      850
+set abc_target_ps      700
 set abc_vts           {LVT}
 
 # ----------------------------------------------------------------------------
@@ -62,8 +65,10 @@ set strap_m6_offset    0.513
 # Placement
 # ----------------------------------------------------------------------------
 
+# Slack on the global-route estimate came out 38 to 47 ps below the
+# placement estimate that repair works on, so repair aims 50 ps higher
 set place_density      0.62
-set setup_margin_ps    0
+set setup_margin_ps    50
 set hold_margin_ps     0
 set max_slvt_share     0.35
 

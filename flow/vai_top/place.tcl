@@ -10,64 +10,100 @@ set_thread_count 4
 
 set reports $build_dir/reports
 
-load_stage pdn
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_clock_layer
+load_stage pdn {ss}
+set_repair_cells
 
-foreach pattern $dont_use {
-  set cells [get_lib_cells -quiet */$pattern]
-  if {[llength $cells]} {
-    set_dont_use $cells
-  }
-}
+# The router's ceiling layer lies above the top's own, with no capacity
+set_routing_layers -signal $min_route_layer-$router_ceiling -clock $min_route_layer-$router_ceiling
+set_global_routing_layer_adjustment $router_ceiling 1.0
 
 # ----------------------------------------------------------------------------
-# Port buffers
+# Port buffers and global placement
 # ----------------------------------------------------------------------------
 
-# Every switching port gets its own buffer, so the neighbours' drive and
-# load reach one cell
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-
-# ----------------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------------
-
+buffer_ports -buffer_cell $port_buffer
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
-report_wns > $reports/place_global_wns.rpt
 
 # ----------------------------------------------------------------------------
-# Electrical and setup repair
+# Electrical repair
 # ----------------------------------------------------------------------------
 
+# scan_en is held by case analysis and repair skips a constant net, so it
+# is released while repair buffers its fanout
+unset_case_analysis [get_ports scan_en]
 repair_design
-detailed_placement
-check_legal place_repair
+set_case_analysis 0 [get_ports scan_en]
 
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 detailed_placement
 optimize_mirroring
+check_legal place_legal
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps
+
+detailed_placement
 check_legal place
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Global route
+# Checks
 # ----------------------------------------------------------------------------
 
-global_route -congestion_report_file $reports/place_congestion.rpt -verbose
-estimate_parasitics -global_routing
+check_constraints place
+check_supplies place
+
+save_stage place
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-report_worst_slack -max > $reports/place_wns.rpt
-report_tns -max >> $reports/place_wns.rpt
+proc write_slack {handle label} {
+  puts $handle [format "%-32s %8.1f ps" "$label worst setup slack" [sta::worst_slack -max]]
+  puts $handle [format "%-32s %8.1f ps" "$label total negative slack" [sta::total_negative_slack -max]]
+}
+
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap input_pins fanout} -digits 1 > $reports/place_paths.rpt
+  -fields {slew cap fanout} -digits 1 > $reports/place_setup_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 report_utilization $reports/place_util.rpt
 report_unit_cells $reports/place_cells.rpt
-report_vt_share $reports/place_vt.rpt
-puts [exec cat $reports/place_wns.rpt]
+set slvt_share [report_vt_share $reports/place_vt.rpt]
 
-save_stage place
+write_layout_boxes $build_dir/place_boxes.txt
+exec $::env(PYTHON_EXE) $flow_dir/layout_image.py $build_dir/place_boxes.txt \
+  $reports/place_layout.png > $reports/place_layout_legend.txt
+
+set summary [open $reports/place_summary.rpt w]
+write_slack $summary placement
+
+# Global route estimate, and the slack that its parasitics give
+# tee runs its command without substitution, so the command is a list
+tee -file $reports/place_congestion.rpt [list global_route \
+  -congestion_report_file $reports/place_congestion_markers.rpt -allow_congestion -verbose]
+set handle [open $reports/place_congestion.rpt]
+if {![regexp {\nTotal\s+\d+\s+\d+\s+\S+%\s+\d+ / +\d+ / +(\d+)} [read $handle] -> overflow]} {
+  error "place: no total overflow in $reports/place_congestion.rpt"
+}
+close $handle
+puts $summary [format "%-32s %8d" "global route overflow" $overflow]
+
+estimate_parasitics -global_routing
+write_slack $summary "global route"
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/place_setup_paths_grt.rpt
+close $summary
+puts [exec cat $reports/place_summary.rpt]
+
+if {[file size $reports/place_electrical.rpt] > 0} {
+  puts [exec head -20 $reports/place_electrical.rpt]
+}
+if {$slvt_share > $max_slvt_share} {
+  error "place: SLVT is [format %.1f [expr {100 * $slvt_share}]]% of cells, limit [expr {100 * $max_slvt_share}]%"
+}

@@ -101,7 +101,12 @@ set pin_gap_tracks     8
 
 set min_route_layer    M2
 set max_route_layer    M7
-set max_clock_layer    M6
+set max_clock_layer    M7
+
+# The global router takes the top routing layer above an obstructed layer
+# of a block as blocked, which closes M7 over every partition. It is
+# therefore given M8 as well, with no capacity there.
+set router_ceiling     M8
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -132,6 +137,7 @@ set cut_pitch_m8_m9    0.114
 # ----------------------------------------------------------------------------
 
 set place_density      0.60
+set max_slvt_share     0.35
 set setup_margin_ps    0
 set hold_margin_ps     0
 

@@ -8,9 +8,8 @@
 # the partition without an override, so the list is dropped once LANES is
 # seen to hold its default.
 
-set project_dir [file dirname [file dirname [file dirname [file normalize [info script]]]]]
-set netlist     $project_dir/build/vai_top/synth.v
-set lanes       2
+set netlist $build_dir/synth.v
+set lanes   2
 
 set handle [open $netlist]
 set text [read $handle]
