@@ -25,6 +25,16 @@ described in the record and section named in the last column.
      - Area
      - Record
    * - 2026-12-22
+     - vai_partition
+     - place, global-route estimate
+     - +49.5, +11.2
+     - 0
+     - -
+     - 0
+     - -
+     - 226.368 x 51.300 um, 54.50%
+     - partition_place.rst, 2
+   * - 2026-12-22
      - vai_top
      - global route
      - -
