@@ -55,14 +55,14 @@ openroad_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants of both levels, then latency
+# Function: lock, design, bench, coverage and mutants of both levels, then latency
 # ----------------------------------------------------------------------------
 
 function_lane() {
   step part_func 40 signoff run signoff/vai_partition.toml \
-    --only lock,design,bench,mutants -j "$jobs" --out $out/part_func
+    --only lock,design,bench,coverage,mutants -j "$jobs" --out $out/part_func
   step top_func 60 signoff run signoff/vai_top.toml \
-    --only lock,design,bench,mutants -j "$jobs" --out $out/top_func
+    --only lock,design,bench,coverage,mutants -j "$jobs" --out $out/top_func
   step latency 20 env LATENCY_BUILD=$out/latency tests/latency/run.sh
 }
 
