@@ -11,7 +11,6 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 export LEVEL
-export RTL_DIR := $(CURDIR)/rtl
 export TMPDIR  := /tmp
 export PYTHON_EXE ?= python3
 
@@ -26,8 +25,9 @@ SDC    := $(wildcard constraints/$(LEVEL)_*.sdc)
 BLOCKS := $(filter-out $(BUILD)/views/%,$(wildcard build/*/views/*))
 hook    = $(wildcard flow/$(LEVEL)/$(1).tcl)
 
+LEVEL_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))')
 SYNTH_IN     := flow/setup.tcl flow/$(LEVEL)/settings.tcl flow/synth.tcl flow/abc_speed.script \
-                $(call hook,synth_post) $(wildcard rtl/*.sv)
+                designs/$(LEVEL).json $(call hook,synth_post) $(LEVEL_RTL)
 FLOORPLAN_IN := $(COMMON) flow/floorplan.tcl flow/scan.tcl $(call hook,floorplan) $(SDC) $(BLOCKS) $(BUILD)/synth.v
 PDN_IN       := $(COMMON) flow/pdn.tcl $(call hook,pdn) $(BUILD)/floorplan.odb
 GLOBAL_IN    := $(COMMON) flow/global_place.tcl $(SDC) $(BUILD)/pdn.odb

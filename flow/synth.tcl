@@ -11,7 +11,6 @@ yosys -import
 libcache -scl -disable
 
 set reports $build_dir/reports
-set rtl_dir $::env(RTL_DIR)
 
 # ----------------------------------------------------------------------------
 # Cell views
@@ -26,14 +25,14 @@ foreach file [concat $ss_libs [macro_libs]] {
 # RTL
 # ----------------------------------------------------------------------------
 
-# The package comes first; every other file is read, and only the
-# hierarchy under the level's top is elaborated
-set rtl_files [list $rtl_dir/vai_pkg.sv]
-foreach file [lsort [glob $rtl_dir/*.sv]] {
-  if {$file ni $rtl_files} {
-    lappend rtl_files $file
-  }
+# The level's own file list, from its design description
+package require json
+set handle [open $project_dir/designs/$design.json]
+set rtl_files {}
+foreach file [dict get [json::json2dict [read $handle]] files] {
+  lappend rtl_files $project_dir/$file
 }
+close $handle
 
 set slang_args [list --top $design --keep-hierarchy --ignore-assertions]
 foreach name $synth_blackboxes {
