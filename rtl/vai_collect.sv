@@ -121,6 +121,10 @@ module vai_collect (
     tag_word[TAG_PRIM_LSB +: 8]           = head_prim;
   end
 
+  // Each partition's valid loads its own slice of the beat, so that no one
+  // partition output fans out to all 288 data registers across the spine
+  localparam int BEAT_SLICE [4] = '{0, 64, 160, 224};
+
   // The port copy of reset reaches this unit two cycles before rst_n. After
   // a one-cycle pulse the partitions can still return a beat in the cycle
   // between the two, so a delayed port copy closes that gap.
@@ -141,7 +145,12 @@ module vai_collect (
     end else begin
       res_valid_q <= beat_valid;
       if (beat_valid) begin
-        res_data <= {result_data[255:128], tag_word, result_data[127:0]};
+        res_data[159:128] <= tag_word;
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (result_valid[p]) begin
+          res_data[BEAT_SLICE[p] +: 64] <= result_data[64 * p +: 64];
+        end
       end
     end
   end
