@@ -37,7 +37,12 @@ PLACE_SCRIPT := $(or $(call hook,place),flow/place.tcl)
 PLACE_FROM   := $(if $(call hook,place),pdn,global_place)
 
 PLACE_IN     := $(COMMON) $(PLACE_SCRIPT) flow/layout_image.py $(SDC) $(BUILD)/$(PLACE_FROM).odb
-VIEWS_IN     := $(COMMON) flow/views.tcl $(SDC) $(BUILD)/place.odb
+STITCH_IN    := $(COMMON) flow/stitch.tcl $(BUILD)/place.odb
+CTS_IN       := $(COMMON) flow/cts.tcl $(SDC) $(BUILD)/stitch.odb
+ROUTE_IN     := $(COMMON) flow/route.tcl $(SDC) $(BUILD)/cts.odb
+FINISH_IN    := $(COMMON) flow/finish.tcl $(wildcard flow/gds/*) $(BUILD)/route.odb
+VIEWS_IN     := $(COMMON) flow/views.tcl $(SDC) $(BUILD)/final.odb
+ECO_IN       := $(COMMON) flow/eco.tcl $(SDC) $(BUILD)/final.odb
 
 # A stage reruns when the hash of its inputs changes, never on dates alone:
 # the hash file is rewritten only when its content differs
@@ -51,7 +56,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: all synth floorplan pdn global_place place views ci ci-flow clean FORCE
+.PHONY: all synth floorplan pdn global_place place stitch cts route finish views eco ci ci-flow clean FORCE
 
 all: views
 
@@ -60,7 +65,12 @@ floorplan:    $(STAMPS)/floorplan.done
 pdn:          $(STAMPS)/pdn.done
 global_place: $(STAMPS)/global_place.done
 place:        $(STAMPS)/place.done
+stitch:       $(STAMPS)/stitch.done
+cts:          $(STAMPS)/cts.done
+route:        $(STAMPS)/route.done
+finish:       $(STAMPS)/finish.done
 views:        $(STAMPS)/views.done
+eco:          $(STAMPS)/eco.done
 
 $(STAMPS)/synth.hash: FORCE
 	$(call hash_inputs,$(SYNTH_IN))
@@ -77,8 +87,24 @@ $(STAMPS)/global_place.hash: $(STAMPS)/pdn.done FORCE
 $(STAMPS)/place.hash: $(STAMPS)/$(PLACE_FROM).done FORCE
 	$(call hash_inputs,$(PLACE_IN))
 
-$(STAMPS)/views.hash: $(STAMPS)/place.done FORCE
+$(STAMPS)/stitch.hash: $(STAMPS)/place.done FORCE
+	$(call hash_inputs,$(STITCH_IN))
+
+$(STAMPS)/cts.hash: $(STAMPS)/stitch.done FORCE
+	$(call hash_inputs,$(CTS_IN))
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
+	$(call hash_inputs,$(ROUTE_IN))
+
+$(STAMPS)/finish.hash: $(STAMPS)/route.done FORCE
+	$(call hash_inputs,$(FINISH_IN))
+
+$(STAMPS)/views.hash: $(STAMPS)/finish.done FORCE
 	$(call hash_inputs,$(VIEWS_IN))
+
+# The ECO works on the finished database and is run on demand
+$(STAMPS)/eco.hash: $(STAMPS)/finish.done FORCE
+	$(call hash_inputs,$(ECO_IN))
 
 # Yosys runs synthesis, OpenROAD every later stage
 TOOL_synth   := yosys -c

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : abstract and timing view of a placed level
+# views.tcl : abstract and timing view of a routed level
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -14,8 +14,9 @@ file mkdir $views_dir
 # clock-to-output, so each session holds one corner. The SDC leaves out
 # its driving cell, which the model would otherwise add to every arc.
 set ::timing_view 1
-load_stage place [list $corner]
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_stage final [list $corner]
+read_spef $build_dir/${design}_$corner.spef
 
 set code [dict get $corner_code $corner]
 write_timing_model -library_name ${design}_$code $views_dir/${design}_$code.lib
@@ -25,5 +26,20 @@ write_timing_model -library_name ${design}_$code $views_dir/${design}_$code.lib
 # ----------------------------------------------------------------------------
 
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  set lef $views_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Layers above the level's own stay free for the level above it
+  set tech [[ord::get_db] getTech]
+  set ceiling [[$tech findLayer $max_route_layer] getNumber]
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    if {[$layer getNumber] > $ceiling && [regexp "LAYER\\s+$name\\s*;" $text]} {
+      error "views: $lef uses $name, above $max_route_layer"
+    }
+  }
+  puts "views: $lef keeps to $max_route_layer and below"
 }

@@ -48,6 +48,10 @@ set min_route_layer    M2
 set max_route_layer    M6
 set max_clock_layer    M6
 
+# Clock nets stay on M4 and above after the tree is built, so that their
+# wires come close to the M5 estimate that the tree was built with
+set min_clock_layer    M4
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -80,3 +84,37 @@ set max_slvt_share     0.35
 set scan_chains        4
 set scan_stitched      0
 set scan_max_length    1500
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Tree buffers by drive, the last one at the root, in the first flavour.
+# Hold repair leaves a few picoseconds for the flat run, which reads hold
+# inside a block slightly worse than the block alone.
+set clock_buffers       {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+set cts_setup_margin_ps 30
+set cts_hold_margin_ps  8
+
+# Each SRAM's own clock buffer is fed two levels above its nearest leaf,
+# so that it is clocked ahead of the registers around it. Its inputs have
+# some 500 ps of setup slack and a 50 ps hold time.
+set sram_clock_buffer   BUFx6f
+set sram_clock_levels   2
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back from the global router on each layer; M2 carries
+# most of the pin access
+set route_adjustments  {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15}
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# The kit has no layout for its SRAM models, so they stay empty cells in
+# the GDS and are checked by their LEF pins
+set fill_cells         {FILLER FILLERxp5}
+set gds_allow_empty    {fake.*}
