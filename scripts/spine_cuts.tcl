@@ -119,6 +119,18 @@ set capacity  [expr {($m4_tracks + $m6_tracks) / 2}]
 # Net spans
 # ----------------------------------------------------------------------------
 
+# A net joins units when its pins lie in more than one first-level unit,
+# partition or the ports; the rest are wires inside one unit
+proc unit_of {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return [$inst getName]
+  }
+  if {[regexp {^([^/]+)/} [string map {\\ {}} [$inst getName]] -> unit]} {
+    return $unit
+  }
+  return top
+}
+
 set spans    {}
 set unplaced 0
 set partial  0
@@ -127,6 +139,7 @@ foreach net [$block getNets] {
     continue
   }
   set xs {}
+  set owners {}
   set missing 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -136,6 +149,7 @@ foreach net [$block getNets] {
     }
     set box [$iterm getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend owners [unit_of $inst]
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
@@ -144,6 +158,7 @@ foreach net [$block getNets] {
       continue
     }
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend owners port
   }
   if {$missing} {
     incr partial
@@ -154,7 +169,8 @@ foreach net [$block getNets] {
     }
     continue
   }
-  lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [$net getName]]
+  set between [expr {[llength [lsort -unique $owners]] > 1}]
+  lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [$net getName] $between]
 }
 if {![llength $spans]} {
   fail "no net has two placed pins"
@@ -164,11 +180,11 @@ if {![llength $spans]} {
 # Cuts
 # ----------------------------------------------------------------------------
 
-proc crossing {spans x} {
+proc crossing {spans x {between_only 0}} {
   set count 0
   foreach span $spans {
-    lassign $span low high
-    if {$low < $x && $x < $high} {
+    lassign $span low high name between
+    if {$low < $x && $x < $high && (!$between_only || $between)} {
       incr count
     }
   }
@@ -196,6 +212,7 @@ foreach event $events {
 }
 set busiest_x [expr {$busiest_x + 1}]
 set busiest [crossing $spans $busiest_x]
+set busiest_between [crossing $spans $busiest_x 1]
 
 # Nets at the busiest cut, by bus or signal name
 set groups [dict create]
@@ -219,15 +236,17 @@ puts $handle [format "nets           %d spanning, %d with unplaced cells, %d wit
   [llength $spans] $partial $unplaced]
 puts $handle [format "busiest cut    x %.3f um, %d nets, %.0f%% of the half-track capacity" \
   [ord::dbu_to_microns $busiest_x] $busiest [expr {100.0 * $busiest / $capacity}]]
+puts $handle [format "               %d of them join units, partitions or ports" $busiest_between]
 puts $handle ""
-puts $handle [format "%10s %8s %8s" "x_um" "nets" "pct"]
+puts $handle [format "%10s %8s %8s %8s" "x_um" "nets" "pct" "joining"]
 for {set x $step} {$x < $width_um} {set x [expr {$x + $step}]} {
   set x_dbu [ord::microns_to_dbu $x]
   set count [crossing $spans $x_dbu]
+  set joining [crossing $spans $x_dbu 1]
   if {[spine_only $x_dbu]} {
-    puts $handle [format "%10.1f %8d %8.0f" $x $count [expr {100.0 * $count / $capacity}]]
+    puts $handle [format "%10.1f %8d %8.0f %8d" $x $count [expr {100.0 * $count / $capacity}] $joining]
   } else {
-    puts $handle [format "%10.1f %8d %8s" $x $count "channel"]
+    puts $handle [format "%10.1f %8d %8s %8d" $x $count "channel" $joining]
   }
 }
 puts $handle ""

@@ -50,16 +50,18 @@ puts [format "floorplan: die %.3f x %.3f um, spine %.3f um (cells %.2f, cut %.2f
 # Rows
 # ----------------------------------------------------------------------------
 
-# Rows stay in the spine and the channels, clear of the partition halos.
-# The channel rows on the die edge go too, because pdngen drops the vias
-# of rails that lie half outside the die.
+# Rows stay in the spine only. The channels between the partitions are
+# left without rows, because the port nets and the buffers that the
+# placer pulled into them overflowed the channels and, at the die edge,
+# the routing over the partitions.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 set block [ord::get_db_block]
-set die   [$block getDieArea]
+set channel_low  [ord::microns_to_dbu $width]
+set channel_high [ord::microns_to_dbu $east_x]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+  if {[$box xMin] >= $channel_low && [$box xMax] <= $channel_high} {
     odb::dbRow_destroy $row
   }
 }
@@ -68,7 +70,16 @@ foreach row [$block getRows] {
 # Pins
 # ----------------------------------------------------------------------------
 
-set straps [strap_windows $strap_m7_offset $strap_m7_width $strap_m7_spacing $strap_m7_pitch]
+# M7 tracks for the top
+set m7 [[ord::get_db_tech] findLayer M7]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m7]
+make_tracks M7 -x_offset $m7_track_offset -x_pitch $m7_track_pitch \
+  -y_offset $m7_track_offset -y_pitch $m7_track_pitch
+
+# pdngen puts the first strap's centre line at the offset, so the pair
+# starts half a strap width below it
+set straps [strap_windows [expr {$strap_m7_offset - $strap_m7_width / 2}] \
+  $strap_m7_width $strap_m7_spacing $strap_m7_pitch]
 set centre [expr {$die_width / 2}]
 
 proc port_span {groups} {
@@ -100,7 +111,8 @@ set north_east {
   {vtx_valid vtx_ready vtx_slot vtx_attr vtx_data}
   {scan_in scan_out}
 }
-set pin_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer] getPitch]]
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]] getGridPatternX 0] origin count step
+set pin_pitch [ord::dbu_to_microns $step]
 place_edge_pins north $pin_layer $pin_pitch_tracks $centre west $north_west $straps $pin_gap_tracks
 place_edge_pins north $pin_layer $pin_pitch_tracks [expr {$centre + $pin_gap_tracks * $pin_pitch}] east \
   $north_east $straps $pin_gap_tracks

@@ -6,7 +6,7 @@ source [file join [file dirname [file dirname [info script]]] setup.tcl]
 source $flow_dir/$level/settings.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/reports.tcl
-set_thread_count 4
+set_thread_count 8
 
 set reports $build_dir/reports
 
@@ -83,10 +83,14 @@ exec $::env(PYTHON_EXE) $flow_dir/layout_image.py $build_dir/place_boxes.txt \
 set summary [open $reports/place_summary.rpt w]
 write_slack $summary placement
 
-# Global route estimate, and the slack that its parasitics give
-# tee runs its command without substitution, so the command is a list
+# Global route estimate, and the slack that its parasitics give. The
+# router leaves an earlier run's markers in place when it finds no
+# congestion, so they are removed first. tee runs its command without
+# substitution, so the command is a list.
+file delete -force $reports/place_congestion_markers.rpt
 tee -file $reports/place_congestion.rpt [list global_route \
-  -congestion_report_file $reports/place_congestion_markers.rpt -allow_congestion -verbose]
+  -congestion_report_file $reports/place_congestion_markers.rpt -allow_congestion -verbose \
+  -congestion_iterations $congestion_iterations]
 set handle [open $reports/place_congestion.rpt]
 if {![regexp {\nTotal\s+\d+\s+\d+\s+\S+%\s+\d+ / +\d+ / +(\d+)} [read $handle] -> overflow]} {
   error "place: no total overflow in $reports/place_congestion.rpt"

@@ -56,12 +56,15 @@ set channel_max        10.0
 
 # Spine height, the larger of two bounds, rounded up to an even number of
 # rows so that both spine edges carry VSS:
-#   cells  placed top cells at spine_util over the strip's width, less
-#          what the channels hold, plus a halo at each edge
+#   cells  placed top cells at spine_util over the strip's width, plus a
+#          halo at each edge
 #   cut    the busiest north-south cut at half of the M4 and M6 tracks
+# The cut figure is set for a 27.0 um spine. At 16.74 um the placed
+# busiest cut carried 2,523 nets against 305 half-tracks and global
+# routing overflowed across the middle of the strip.
 set spine_util         0.60
 set spine_cell_area    4700.0
-set spine_cut_nets     270
+set spine_cut_nets     490
 set row_height         0.270
 set m4_pitch           0.048
 set m6_pitch           0.064
@@ -81,18 +84,27 @@ if {[info exists partition_width]} {
   }
 
   set die_width [expr {2 * $partition_width + $channel_width}]
-  set channel_area [expr {2 * ($channel_width - 2 * $macro_halo) * ($partition_height - $macro_halo - $row_height)}]
-  set spine_by_cells [expr {($spine_cell_area / $spine_util - $channel_area) / $die_width + 2 * $macro_halo}]
+  set spine_by_cells [expr {$spine_cell_area / $spine_util / $die_width + 2 * $macro_halo}]
   set spine_by_cut   [expr {$spine_cut_nets / (0.5 / $m4_pitch + 0.5 / $m6_pitch)}]
   set spine_rows [expr {2 * int(ceil(max($spine_by_cells, $spine_by_cut) / $row_height / 2))}]
   set spine_height [expr {$spine_rows * $row_height}]
   set die_height [expr {2 * $partition_height + $spine_height}]
 }
 
-# Ports on M7 across the partitions, two tracks apart, in bands centred on
-# the north and south edges
+# M7 tracks at the M8 pitch rather than the kit's 0.064 um, which keeps
+# four tracks in five. The global router halves a layer over every block
+# obstruction on the layer below when the landing of its default via up
+# is longer than 0.8 of its track pitch (VIA78 lands 0.054 um on M7). At
+# 0.064 um that left M7 four tracks in nine over the partitions, and none
+# in the gcells that the straps cross. M8 carries no signals, so the via
+# that the halving makes room for never occurs.
+set m7_track_offset    0.016
+set m7_track_pitch     0.080
+
+# Ports on M7 across the partitions, in bands centred on the north and
+# south edges
 set pin_layer          M7
-set pin_pitch_tracks   2
+set pin_pitch_tracks   3
 set pin_gap_tracks     8
 
 # ----------------------------------------------------------------------------
@@ -136,10 +148,14 @@ set cut_pitch_m8_m9    0.114
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density      0.60
+set place_density      0.45
 set max_slvt_share     0.35
 set setup_margin_ps    0
 set hold_margin_ps     0
+
+# The estimate at placement stops after this many rip-up rounds, because
+# with overflow left each round takes about a minute at this size
+set congestion_iterations 10
 
 # ----------------------------------------------------------------------------
 # Scan
