@@ -227,6 +227,18 @@ proc set_repair_cells {} {
   set_dont_use [get_lib_cells -quiet *_ASAP7_75t_SL]
 }
 
+# Hold is repaired for functional paths with scan_en low and then for shift
+# paths from QN to SI with scan_en high. The enable is never left free,
+# because its own paths to the SE pins are constant in both modes, and
+# their hold misses would stop the repair short of its margin.
+proc repair_hold {hold_margin setup_margin} {
+  foreach value {0 1} {
+    set_case_analysis $value [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  }
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc save_stage {stage} {
   write_db [stage_file $stage]
 }

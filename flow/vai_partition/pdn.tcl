@@ -29,9 +29,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM grid
 # ----------------------------------------------------------------------------
 
-# The M5 straps cross every SRAM and land on its M4 supply stripes
+# Each SRAM gets M5 straps of its own, denser than the core's, because
+# its current enters through one via at each crossing with its M4 stripes
+# and the coefficient buffers have only 19 stripes for each supply
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram7_256x32 fakeregfile_64x64} -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
+  -pitch $sram_strap_m5_pitch -offset $sram_strap_m5_offset
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen

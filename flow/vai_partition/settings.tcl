@@ -64,6 +64,8 @@ set strap_m6_width     0.288
 set strap_m6_spacing   0.096
 set strap_m6_pitch     5.4
 set strap_m6_offset    0.513
+set sram_strap_m5_pitch  1.08
+set sram_strap_m5_offset 0.3
 
 # ----------------------------------------------------------------------------
 # Placement
