@@ -40,9 +40,9 @@ PLACE_IN     := $(COMMON) $(PLACE_SCRIPT) flow/layout_image.py $(SDC) $(BUILD)/$
 STITCH_IN    := $(COMMON) flow/stitch.tcl $(BUILD)/place.odb
 CTS_IN       := $(COMMON) flow/cts.tcl $(SDC) $(BUILD)/stitch.odb
 ROUTE_IN     := $(COMMON) flow/route.tcl $(SDC) $(BUILD)/cts.odb
-FINISH_IN    := $(COMMON) flow/finish.tcl $(wildcard flow/gds/*) $(BUILD)/route.odb
+FINISH_IN    := $(COMMON) flow/finish.tcl $(wildcard flow/gds/*) $(BUILD)/eco.odb
 VIEWS_IN     := $(COMMON) flow/views.tcl $(SDC) $(BUILD)/final.odb
-ECO_IN       := $(COMMON) flow/eco.tcl $(SDC) $(BUILD)/final.odb
+ECO_IN       := $(COMMON) flow/eco.tcl $(SDC) $(BUILD)/route.odb
 
 # A stage reruns when the hash of its inputs changes, never on dates alone:
 # the hash file is rewritten only when its content differs
@@ -96,14 +96,14 @@ $(STAMPS)/cts.hash: $(STAMPS)/stitch.done FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
 	$(call hash_inputs,$(ROUTE_IN))
 
-$(STAMPS)/finish.hash: $(STAMPS)/route.done FORCE
+$(STAMPS)/finish.hash: $(STAMPS)/eco.done FORCE
 	$(call hash_inputs,$(FINISH_IN))
 
 $(STAMPS)/views.hash: $(STAMPS)/finish.done FORCE
 	$(call hash_inputs,$(VIEWS_IN))
 
-# The ECO works on the finished database and is run on demand
-$(STAMPS)/eco.hash: $(STAMPS)/finish.done FORCE
+# The last violations are repaired on the routed database
+$(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,$(ECO_IN))
 
 # Yosys runs synthesis, OpenROAD every later stage

@@ -13,7 +13,9 @@ set scan_stitched 1
 
 # Defaults for a level whose settings leave these out
 foreach {name value} [list min_clock_layer $min_route_layer cts_setup_margin_ps 0 cts_hold_margin_ps 0 \
-                        clock_buffers {BUFx4 BUFx8 BUFx12f} sram_clock_buffer BUFx6f sram_clock_levels 1] {
+                        clock_buffers {BUFx4 BUFx8 BUFx12f} sram_clock_buffer BUFx6f sram_clock_levels 1 \
+                        block_clock_buffer BUFx12f block_delay_buffer BUFx4 block_delay_stages 12 \
+                        keep_clock_tree 0] {
   if {![info exists $name]} {
     set $name $value
   }
@@ -30,12 +32,13 @@ set block [ord::get_db_block]
 set vt    [lindex $vt_tags 0]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM and hardened block clock pins
 # ----------------------------------------------------------------------------
 
-# The tree builder would balance SRAMs on a macro tree of their own, apart
-# from the registers that feed them. Their clock pins leave the net while
-# the tree is built and join the register tree afterwards.
+# The tree builder would balance SRAMs and hardened blocks on a macro tree
+# of their own, together with every clock gate. Their clock pins leave the
+# net while the tree is built. SRAMs join the register tree afterwards, and
+# blocks get a branch of their own at the root.
 set clock_nets {}
 foreach pin [all_registers -clock_pins] {
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -44,20 +47,27 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+set block_names [dict keys $block_views]
 set macro_pins {}
+set block_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_names} {
+  set master [[$inst getMaster] getName]
+  if {$master ni $macro_names && $master ni $block_names} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$iterm isInputSignal] && [dict exists $clock_nets [$net getName]]} {
-      lappend macro_pins [list $iterm [$net getName]]
+      if {$master in $block_names} {
+        lappend block_pins [list $iterm [$net getName]]
+      } else {
+        lappend macro_pins [list $iterm [$net getName]]
+      }
       $iterm disconnect
     }
   }
 }
-puts "cts: [llength $macro_pins] SRAM clock pins held off the tree"
+puts "cts: [llength $macro_pins] SRAM and [llength $block_pins] block clock pins held off the tree"
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -205,6 +215,188 @@ puts $handle [join $hung "\n"]
 close $handle
 puts [exec cat $reports/cts_macro_clocks.rpt]
 
+# ----------------------------------------------------------------------------
+# Hardened block clock pins on the root
+# ----------------------------------------------------------------------------
+
+# Insertion delay of a block's clock pin from its timing view at a corner,
+# the mean of its rising and falling max_clock_tree_path
+proc view_insertion {master pin corner} {
+  global block_views corner_code
+  set file [dict get $block_views $master]/${master}_[dict get $corner_code $corner].lib
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -indices [format {pin\s*\(\s*"?%s"?\s*\)\s*\{} $pin] $text found]} {
+    error "cts: no pin $pin in $file"
+  }
+  set start [lindex $found 1]
+  set end   [string first "\n    pin" $text $start]
+  set body  [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);} $body -> rise fall]} {
+    error "cts: no max_clock_tree_path on $master/$pin in $file"
+  }
+  return [expr {($rise + $fall) / 2.0}]
+}
+
+# Rising clock arrival at a pin, midway between early and late; asking
+# for the worst slack brings the arrivals up to date first
+proc pin_arrival {pin corner} {
+  sta::worst_slack -max
+  set vertex [lindex [$pin vertices] 0]
+  set values {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> scene] && $scene eq $corner} {
+        lappend values [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $values]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+}
+
+# Clock arrival of the blocks' registers: each pin's arrival plus the
+# insertion delay of its view, averaged over the pins
+proc block_register_arrival {pins corner} {
+  set total 0.0
+  foreach entry $pins {
+    set iterm [lindex $entry 0]
+    set name  [[$iterm getMTerm] getName]
+    set total [expr {$total + [pin_arrival [get_pins [[$iterm getInst] getName]/$name] $corner]
+                     + [view_insertion [[[$iterm getInst] getMaster] getName] $name $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# One buffer stage between a net and some of its loads, beside the net's
+# driver or else the first load
+proc add_stage {net master name loads} {
+  set block  [ord::get_db_block]
+  set stage  [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  set beside ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set beside [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] in $loads} {
+      if {$beside eq ""} {
+        set beside [$iterm getInst]
+      }
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [pin_of $stage 0] connect $net
+  [pin_of $stage 1] connect $output
+  lassign [$beside getLocation] x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  return $stage
+}
+
+# A block clocks its own registers one view insertion delay after its
+# clock pin. The block pins hang on a small buffer tree of their own at the
+# clock root, and the register tree on one delay stage, so that neither
+# side loads the other's root much. Further stages then go in front of the
+# later side until the mean register arrival at the slow corner is within
+# half a stage of the blocks' registers, or has passed them.
+set balance {}
+if {[llength $block_pins]} {
+  set corner ss
+  set root   [$block findNet [lindex $block_pins 0 1]]
+  set clock  [get_property [lindex [all_clocks] 0] name]
+  set x 0
+  set y 0
+  foreach entry $block_pins {
+    lassign [[lindex $entry 0] getAvgXY] found px py
+    incr x $px
+    incr y $py
+  }
+  set count [llength $block_pins]
+  set block_master [[ord::get_db] findMaster ${block_clock_buffer}_ASAP7_75t_$vt]
+  set block_head   [odb::dbInst_create $block $block_master block_clock_buffer]
+  set block_net    [odb::dbNet_create $block block_clock]
+  $block_net setSigType CLOCK
+  [pin_of $block_head 0] connect $root
+  [pin_of $block_head 1] connect $block_net
+  $block_head setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $block_head setPlacementStatus PLACED
+
+  # A block's clock pin loads some 17 fF, so each pin has a buffer of its
+  # own beside it to keep its slew low
+  set index 0
+  foreach entry $block_pins {
+    set iterm  [lindex $entry 0]
+    set buffer [odb::dbInst_create $block $block_master block_clock_buffer_$index]
+    set net    [odb::dbNet_create $block block_clock_$index]
+    $net setSigType CLOCK
+    [pin_of $buffer 0] connect $block_net
+    [pin_of $buffer 1] connect $net
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found px py
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+
+  set delay_master [[ord::get_db] findMaster ${block_delay_buffer}_ASAP7_75t_$vt]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $block_head} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set register_head [add_stage $root $delay_master clock_delay_0 $loads]
+
+  # A stage is taken as 20 ps until one has been measured on its side.
+  # Block stages repeat the block buffer, so the root's load stays the same.
+  set steps [dict create registers 20.0 blocks 20.0]
+  set masters [dict create registers $delay_master blocks $block_master]
+  set previous ""
+  for {set stage 1} {1} {incr stage} {
+    detailed_placement
+    estimate_parasitics -placement
+    set registers [mean_clock_arrival $clock $corner]
+    set blocks    [block_register_arrival $block_pins $corner]
+    set gap  [expr {$blocks - $registers}]
+    set side [expr {$gap >= 0 ? "registers" : "blocks"}]
+    lappend balance [format "%-8d %10.1f %10.1f %10.1f" $stage $registers $blocks $gap]
+    if {abs($gap) <= [dict get $steps $side] / 2 || ($previous ne "" && $side ne $previous)} {
+      break
+    }
+    if {$stage > $block_delay_stages} {
+      error "cts: $block_delay_stages delay stages leave [format %.1f $gap] ps between blocks and registers"
+    }
+
+    set head [expr {$side eq "registers" ? $register_head : $block_head}]
+    set head [add_stage $root [dict get $masters $side] clock_delay_$stage [list $head]]
+    if {$side eq "registers"} {
+      set register_head $head
+    } else {
+      set block_head $head
+    }
+    estimate_parasitics -placement
+    set later [expr {$side eq "registers" ? [mean_clock_arrival $clock $corner] : [block_register_arrival $block_pins $corner]}]
+    dict set steps $side [expr {$later - ($side eq "registers" ? $registers : $blocks)}]
+    set previous $side
+  }
+  set handle [open $reports/cts_block_balance.rpt w]
+  puts $handle [format "%-8s %10s %10s %10s   (ps at %s)" stages registers blocks gap $corner]
+  puts $handle [join $balance "\n"]
+  close $handle
+  puts [exec cat $reports/cts_block_balance.rpt]
+}
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -234,20 +426,39 @@ write_slack $summary "tree built"
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Where the tree is balanced against blocks, its buffers and clock gates
+# are kept as built. Setup repair would otherwise swap some to SLVT and
+# move their registers off the blocks' arrival and off the mean at the
+# ports. Supplies are connected first, since global_connect skips them.
+if {$keep_clock_tree} {
+  global_connect
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ([is_clock_buffer $inst] || [string match ICG* [[$inst getMaster] getName]])} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "cts: $kept clock buffers and gates kept as built"
+  estimate_parasitics -placement
+}
+
 # SLVT serves setup repair as at placement, and hold buffers stay LVT
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $cts_setup_margin_ps
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
-# The scan enable is released, so that shift paths from QN to SI get hold
-# repair, which functional timing with scan_en at 0 never sees. The kit's
-# hold buffers (HB) are let in for this repair alone, because they give
-# more delay for their area than plain buffers.
-unset_case_analysis [get_ports scan_en]
+# The kit's hold buffers (HB) are let in for hold repair alone, because
+# they give more delay for their area than plain buffers
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_$vt]
-repair_timing -hold -hold_margin $cts_hold_margin_ps -setup_margin $cts_setup_margin_ps
+repair_hold $cts_hold_margin_ps $cts_setup_margin_ps
 set_dont_use [get_lib_cells HB*_ASAP7_75t_$vt]
-set_case_analysis 0 [get_ports scan_en]
 
 # Hold buffers land on the driver of a short path and a long one alike, so
 # setup is repaired once more with every hold buffer kept
@@ -286,6 +497,36 @@ tee -append -file $reports/cts_clock.rpt {report_clock_skew -hold -scenes {ss ff
 foreach corner {ss ff} {
   tee -append -file $reports/cts_clock.rpt [list report_clock_latency -scenes $corner -digits 1]
 }
+# Arrivals at the registers, at the block pins and, by the blocks' views,
+# at the blocks' registers
+if {[llength $block_pins]} {
+  set handle [open $reports/cts_block_clocks.rpt w]
+  puts $handle [format "%-6s %-34s %6s %8s %8s %8s" corner group count min mean max]
+  foreach corner {ss ff} {
+    set groups [dict create registers {} "block clock pins" {} "block registers, by view" {}]
+    foreach pin [all_registers -clock_pins] {
+      set iterm  [sta::sta_to_db_pin $pin]
+      set master [[$iterm getInst] getMaster]
+      set time   [pin_arrival $pin $corner]
+      if {[$master getName] in $block_names} {
+        dict lappend groups "block clock pins" $time
+        dict lappend groups "block registers, by view" \
+          [expr {$time + [view_insertion [$master getName] [[$iterm getMTerm] getName] $corner]}]
+        puts $handle [format "%-6s %-34s %6s %8.1f" $corner [get_full_name $pin] "" $time]
+      } else {
+        dict lappend groups registers $time
+      }
+    }
+    dict for {group times} $groups {
+      puts $handle [format "%-6s %-34s %6d %8.1f %8.1f %8.1f" $corner $group [llength $times] \
+        [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  close $handle
+  puts [exec cat $reports/cts_block_clocks.rpt]
+}
+
 foreach corner {ss ff} {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 > $reports/cts_setup_paths_$corner.rpt

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing repair round on the finished database
+# eco.tcl : timing repair round on the routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -19,12 +19,20 @@ foreach {name value} [list min_clock_layer $min_route_layer cts_setup_margin_ps 
 }
 
 set ::clock_tree_built 1
-load_stage final {ss ff}
+load_stage route {ss ff}
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/${design}_$corner.spef
 }
 set_repair_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_clock_layer
+
+# The global router blocks its top layer where that lies right above a
+# block's top obstruction, so such a level lets it have one layer more,
+# with no capacity there. Detailed routing keeps to the level's own layers.
+if {[info exists router_ceiling]} {
+  set_routing_layers -signal $min_route_layer-$router_ceiling -clock $min_clock_layer-$router_ceiling
+  set_global_routing_layer_adjustment $router_ceiling 1.0
+}
 set block [ord::get_db_block]
 
 proc write_slack {handle label} {
@@ -42,7 +50,20 @@ write_slack $summary "finished"
 # Repair
 # ----------------------------------------------------------------------------
 
-remove_fillers
+# A database that meets setup and hold at both corners passes unchanged
+set clean 1
+foreach corner {ss ff} {
+  if {[sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < 0} {
+    set clean 0
+  }
+}
+if {$clean} {
+  puts "eco: no setup or hold violation, database unchanged"
+  save_stage eco
+  close $summary
+  exit
+}
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -54,9 +75,7 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $cts_setup_margin_ps
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $cts_hold_margin_ps -setup_margin $cts_setup_margin_ps
-set_case_analysis 0 [get_ports scan_en]
+repair_hold $cts_hold_margin_ps $cts_setup_margin_ps
 
 # Cells that the round left alone are locked, so only new and resized
 # cells move in legalization
@@ -103,22 +122,34 @@ puts "eco: [dict size $changed] nets rerouted"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
-# Detailed route and fill
+# Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_clock_layer
+# The router can stop on a pin without an access point on a net that the
+# round did not touch. That net loses its wires too, and the router runs
+# again.
+for {set attempt 1} {1} {incr attempt} {
+  set log $reports/eco_route_$attempt.log
+  if {![catch {tee -file $log [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1]} message]} {
+    break
+  }
+  set handle [open $log]
+  set found [regexp {Pin (\S+) does not have access point} [read $handle] -> pin_name]
+  close $handle
+  if {!$found || $attempt == 4} {
+    error "eco: detailed_route failed: $message"
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error "eco: no routed net on $pin_name"
+  }
+  puts "eco: $pin_name has no access point, its net [[$iterm getNet] getName] is routed again"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
 set antenna_count [check_antennas -report_file $reports/eco_antennas.rpt]
 
-# Every flavour's fillers, since a gap beside an SLVT cell takes an SLVT one
-set fillers {}
-foreach tag $vt_tags {
-  foreach name $fill_cells {
-    lappend fillers ${name}_ASAP7_75t_$tag
-  }
-}
-filler_placement -prefix FILLER_ $fillers
 check_legal eco
-check_supplies eco
 save_stage eco
 
 # ----------------------------------------------------------------------------
@@ -127,10 +158,10 @@ save_stage eco
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {ss ff tt} {
-  write_spef $build_dir/${design}_eco_$corner.spef
+  write_spef $build_dir/${design}_$corner.spef
 }
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/${design}_eco_$corner.spef
+  read_spef -corner $corner $build_dir/${design}_$corner.spef
 }
 write_slack $summary "after round"
 puts $summary [format "%-24s %8d" "antenna violations" $antenna_count]

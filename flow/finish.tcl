@@ -17,7 +17,7 @@ foreach {name value} {fill_cells {FILLER FILLERxp5} gds_allow_empty {}} {
   }
 }
 
-read_db [stage_file route]
+read_db [stage_file eco]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

@@ -24,6 +24,14 @@ load_stage cts {ss ff}
 set_repair_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_clock_layer
 
+# The global router blocks its top layer where that lies right above a
+# block's top obstruction, so such a level lets it have one layer more,
+# with no capacity there. Detailed routing keeps to the level's own layers.
+if {[info exists router_ceiling]} {
+  set_routing_layers -signal $min_route_layer-$router_ceiling -clock $min_clock_layer-$router_ceiling
+  set_global_routing_layer_adjustment $router_ceiling 1.0
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -59,9 +67,7 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $cts_setup_margin_ps -skip_buffer_removal
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $cts_hold_margin_ps -setup_margin $cts_setup_margin_ps
-set_case_analysis 0 [get_ports scan_en]
+repair_hold $cts_hold_margin_ps $cts_setup_margin_ps
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -78,6 +84,7 @@ check_antennas -report_file $reports/route_antennas_global.rpt
 # Detailed route
 # ----------------------------------------------------------------------------
 
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_clock_layer
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 check_antennas -report_file $reports/route_antennas.rpt

@@ -473,26 +473,25 @@ foreach order [order_chains $points $chains] chain $chains {
   lappend ordered [untangle $start $order $end]
 }
 
-# No chain ends on a flop that samples a port, such as the first reset
-# stage: the flop before it changes place with it
-if {![info exists partition]} {
-  for {set index 0} {$index < $chain_count} {incr index} {
-    set order [lindex $ordered $index]
-    set last [expr {[llength $order] - 1}]
-    set position $last
-    while {$position >= 0 && [samples_port [$block findInst [lindex $order $position 0]]]} {
-      incr position -1
-    }
-    if {$position < 0} {
-      error "stitch: every flop of chain $index samples a port"
-    }
-    if {$position != $last} {
-      set swap [lindex $order $position]
-      lset order $position [lindex $order $last]
-      lset order $last $swap
-      lset ordered $index $order
-      puts "stitch: chain $index ends on [lindex $swap 0] in place of [lindex $order $position 0]"
-    }
+# No chain or top segment ends on a flop that samples a port, such as the
+# first reset stage: the flop before it changes place with it. At the top
+# the segment's last flop would otherwise feed the lock-up latch.
+for {set index 0} {$index < $chain_count} {incr index} {
+  set order [lindex $ordered $index]
+  set last [expr {[llength $order] - 1}]
+  set position $last
+  while {$position >= 0 && [samples_port [$block findInst [lindex $order $position 0]]]} {
+    incr position -1
+  }
+  if {$position < 0} {
+    error "stitch: every flop of chain $index samples a port"
+  }
+  if {$position != $last} {
+    set swap [lindex $order $position]
+    lset order $position [lindex $order $last]
+    lset order $last $swap
+    lset ordered $index $order
+    puts "stitch: chain $index ends on [lindex $swap 0] in place of [lindex $order $position 0]"
   }
 }
 

@@ -41,3 +41,9 @@ lib  = { slow = "build/vai_partition/views/vai_partition_SS.lib", fast = "build/
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after synthesis; functional mode holds scan_en low"
+
+# Lock-up latches between each top scan segment and its partition chain
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lock-up latches, open while clk is low, hand each top segment to its partition chain half a cycle late; each drives only a partition scan input, which is read only while scan_en is high"

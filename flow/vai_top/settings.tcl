@@ -114,6 +114,7 @@ set pin_gap_tracks     8
 set min_route_layer    M2
 set max_route_layer    M7
 set max_clock_layer    M7
+set min_clock_layer    M4
 
 # The global router takes the top routing layer above an obstructed layer
 # of a block as blocked, which closes M7 over every partition. It is
@@ -166,3 +167,22 @@ set congestion_iterations 10
 set scan_chains        16
 set scan_stitched      0
 set scan_max_length    1500
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Buffers and setup margin as in the partition. Hold repair aims higher,
+# because legalization after it took 2 ps off the worst fast-corner hold
+# and a flat run reads hold a few picoseconds worse again.
+set clock_buffers       {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+set cts_setup_margin_ps 30
+set cts_hold_margin_ps  12
+
+# Partition clock pins hang on buffers of their own at the root, and the
+# register tree is delayed to the partition registers' arrival by whole
+# stages of the delay buffer. The balanced tree is kept through repair.
+set block_clock_buffer  BUFx12f
+set block_delay_buffer  BUFx12f
+set block_delay_stages  12
+set keep_clock_tree     1
