@@ -24,6 +24,46 @@ described in the record and section named in the last column.
      - DRC
      - Area
      - Record
+   * - 2026-12-23
+     - vai_top
+     - place, global-route estimate
+     - +4.0, -30.2
+     - -201.9 (GR)
+     - -
+     - 0
+     - -
+     - 461.592 x 129.600 um
+     - top_place.rst, 3
+   * - 2026-12-23
+     - vai_top
+     - place, run 5
+     - +36.8, -5.0
+     - -
+     - -
+     - 2,387
+     - -
+     - 461.592 x 129.600 um
+     - top_place.rst, 1
+   * - 2026-12-23
+     - vai_partition
+     - sign-off, second build
+     - +35.6
+     - 0
+     - -1.8 (FF, 1 endpoint)
+     - 0
+     - 0
+     - 11,613 um2 die
+     - partition_route.rst, 3
+   * - 2026-12-23
+     - vai_partition
+     - sign-off, first build
+     - +39.8
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0
+     - 11,613 um2 die
+     - partition_route.rst, 1
    * - 2026-12-22
      - vai_partition
      - place, global-route estimate

@@ -1,0 +1,115 @@
+.. ----------------------------------------------------------------------------
+.. partition_route.rst : partition clock tree, routing, GDS and sign-off
+.. ----------------------------------------------------------------------------
+
+==========================================
+Partition Clock Tree, Routing and Sign-off
+==========================================
+
+These runs took ``vai_partition`` from placement through scan stitching,
+clock tree, routing, fill and GDS, and then through a full ``signoff run``,
+on 2026-12-23. The first run used the stages of commit ``8e87039``. The
+second run changed the SRAM power grid and the hold repair and was built
+from an empty stage history.
+
+1 First routed run
+==================
+
+The stage reports gave the following figures. Slack after routing is from
+parasitics extracted with the kit's rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - stitch
+     - 4 chains of 1004, 1004, 1004 and 1003 flip-flops, 4,748.5 um of
+       scan wire. The shift simulation passes, and fails with chain 0 broken
+   * - cts
+     - Setup +22.2 ps at SS, hold +19.8 ps at SS and +6.1 ps at FF, 2,359
+       hold cells, 32,938 cells, SLVT 0.23%
+   * - route
+     - 7,769 router violations down to 0 in 5 iterations, 0 antenna
+       violations. Setup +39.8 ps at SS, hold +2.5 ps at FF
+   * - finish
+     - 154,124 fill cells. The GDS read back holds 189,238 instances of
+       110 cells, and only the two SRAM models are empty cells
+   * - views
+     - SS, FF and TT Liberty from the routed database, each with its
+       corner's parasitics. The abstract uses M1 to M6 only
+
+The first clock tree hung all four banks on one leaf net. Each bank clock
+pin is 25 fF, so the pin slew reached 269 ps, and hold repair then added
+5,706 buffers. Each SRAM now has a BUFx6f of its own beside its pins, fed
+two tree levels above the leaf net nearest to it. The banks are then
+clocked about 84 ps ahead of the register mean at SS, which their inputs'
+500 ps of setup slack allow.
+
+The full sign-off run (``signoff run signoff/vai_partition.toml``) ended::
+
+   SIGNOFF FAIL vai_partition (not signed off): 27 passed; failed: ir, record
+
+with setup slack 39.75 ps, hold slack 2.45 ps, 54.4 mW, clock latency
+290.5 ps, clock skew 60.0 ps, clock slew 57.7 ps and port skew 12.9 ps. DRC,
+LVS, routing, timing, clocks, equivalence and gate simulation passed. Its
+drop items read::
+
+   drop/VDD: 1.2383 % (at most 0.75), 8.67 mV at u_coef_store/g_buffer[1].u_ram.u_macro
+   drop/VSS: 1.049 %, 7.34 mV
+
+The record check failed because no row had been recorded yet.
+
+2 Static drop at the coefficient buffers
+========================================
+
+The voltage map showed the drop local to the three coefficient buffers,
+each drawing about 7.0 mW in the sign-off power run. A 64x64 register file
+has 19 M4 stripes for each supply, and the core's M5 straps at a 5.4 um
+pitch cross its 8.36 um width once or twice, so its current entered through
+18 V4 cuts on VDD. At 11.8 ohm a cut this alone accounts for about 6 mV. The
+SRAM grid now adds its own M5 straps at a 1.08 um pitch over every SRAM and
+its keep-out, joined to the core's M6 straps. On the power-grid database
+this raised the V4 cuts on VDD over that buffer from 18 to 126, and the
+V5 cuts from 5 to 35.
+
+Hold repair had stopped 5.5 ps short of its 8 ps margin at FF. The flow
+released ``scan_en`` during repair so that shift paths from QN to SI were
+seen, which also exposed the enable's own paths to the SE pins. Those are
+constant in both sign-off modes, and their misses of up to 46 ps stopped
+the repair (RSZ-0064). Hold is now repaired twice, with ``scan_en`` held
+low and then high.
+
+3 Second build
+==============
+
+The second build ran every stage again from synthesis with the SRAM straps
+and the new hold repair (flow of commit ``61cd9ed``). The routing stage
+reported::
+
+   repaired                 ff  setup WNS    176.2 TNS        0.0   hold WNS      2.2 TNS        0.0 ps
+   extracted                ss  setup WNS     39.9 TNS        0.0   hold WNS     20.1 TNS        0.0 ps
+   extracted                ff  setup WNS    175.8 TNS        0.0   hold WNS     -1.8 TNS       -1.8 ps
+   router violations               0
+   antenna violations              0
+
+The full sign-off run with ``--record`` ended::
+
+   SIGNOFF FAIL vai_partition (not signed off): 27 passed; failed: slack
+
+Static drop now passes at 0.75%. Setup slack is 35.6 ps and power
+54.4 mW. The one miss is hold at FF::
+
+   fail hold/func/FF: -0.001804 ns (at least 0), u_setup/g_subtract[0].u_subtract.a[10]_reg/QN
+     to u_setup/g_subtract[0].u_subtract.large_frame[13]_reg/D; 1 of 8654 endpoints miss
+
+The extracted wires took about 4 ps of hold from what the global-route
+estimate showed when hold was repaired. The ECO stage was then run on the
+routed database in a scratch copy with the commit-``7bbf9e1`` scripts. It
+found 85 hold endpoints, added 72 hold buffers and reached +6.6 ps at FF
+and +40.3 ps of setup at SS. Its router first stopped on a scan-enable pin
+without an access point (DRT-1231) and ran again once that net's wires were
+removed, but it ended with 242 spacing violations between rerouted clock
+nets and the M2 supply rails. That database was not used. The partition
+views and GDS that the top uses are those of the routing stage, and the
+hold miss stands in ``signoff/pending``.
