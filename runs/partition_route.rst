@@ -113,3 +113,12 @@ removed, but it ended with 242 spacing violations between rerouted clock
 nets and the M2 supply rails. That database was not used. The partition
 views and GDS that the top uses are those of the routing stage, and the
 hold miss stands in ``signoff/pending``.
+
+On the final netlist of the second build, ``tests/xprop/run.sh`` gave::
+
+   XPROP PASS: 4 control outputs known after 32 reset cycles
+
+and ``tests/scan/run.sh vai_partition final`` gave::
+
+   FIGURE chains 4 longest 1004 cycles 1260
+   SCAN PASS: vai_partition final, 4 chains shift, and the broken chain 0 is caught
