@@ -26,6 +26,16 @@ described in the record and section named in the last column.
      - Record
    * - 2026-12-23
      - vai_top
+     - cts (placement estimate)
+     - +16.4
+     - 0
+     - +1.5 (FF)
+     - 0 (global route)
+     - 2,952 after 3 passes, unfinished
+     - 461.592 x 129.600 um
+     - top_place.rst, 4 and 5
+   * - 2026-12-23
+     - vai_top
      - place, global-route estimate
      - +4.0, -30.2
      - -201.9 (GR)

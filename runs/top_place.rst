@@ -104,8 +104,61 @@ or ports. The rule would need 46 um for all of them.
    the barycentric unit (green) and the command, dispatch and collect logic
    near the centre. Ports are red at the north and south edges.
 
-4 Not checked
+4 Scan and clock tree
+=====================
+
+The same make run went on through stitching and the clock tree on the
+placement of run 6. Stitching gave 16 chains of 1,374 and 1,375 flip-flops,
+each a top segment of 370 to 372 followed by one partition chain through a
+lock-up latch, with 16,005 um of scan wire (131,508 um in name order).
+
+The partition clock pins are taken off the net while the tree is built and
+then hang on a BUFx12f each at the root. The register tree is delayed by
+whole BUFx12f stages until its mean arrival meets the pin arrival plus the
+insertion delay in the partition's view. The balance report gave::
+
+   stages    registers     blocks        gap   (ps at ss)
+   4             414.7      417.1        2.4
+
+and the arrivals were, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top registers, min / mean / max
+     - Partition clock pins
+     - Partition registers, by view
+   * - SS
+     - 381.0 / 412.5 / 445.2
+     - 139.2 to 139.5
+     - 417.2
+   * - FF
+     - 227.1 / 248.6 / 282.8
+     - 74.4 to 74.7
+     - 261.3
+
+At FF the view's insertion delay (about 187 ps from these figures) is 19 ps
+over the partition's measured mean of 168 ps, so the partition registers
+arrive about that much earlier than the view says. After repair the stage
+summary gave::
+
+   repaired                     ss  setup WNS     16.4 TNS        0.0   hold WNS     16.7 TNS        0.0 ps
+   repaired                     ff  setup WNS    229.5 TNS        0.0   hold WNS      1.5 TNS        0.0 ps
+
+5 Routing
+=========
+
+Global routing of the clock-tree database had no overflow on any layer
+(M7 at 5.29% use). Detailed routing went from 18,016 violations after the
+first pass to 4,043 and then 2,952 in the next two iterations, and was still
+running when this record was written. The top's ECO, fill, GDS, static drop
+with the bump model, and its sign-off run have not been made.
+
+6 Not checked
 =============
 
-Detailed routing on the 0.080 um M7 grid had not been run at the time of
-this record.
+The clock-pin slew at TT and the distance of port registers from the mean
+were not read on this placement. On the earlier placement of run 5, 99 clock
+pins exceeded 60 ps at TT and 14 port registers lay more than 30 ps from the
+mean.
