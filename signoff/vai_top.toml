@@ -2,7 +2,7 @@
 # vai_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/vai_top.limits.toml"
+include  = ["signoff/vai_top.limits.toml", "signoff/vai_top.bumps.toml"]
 design   = "designs/vai_top.json"
 patience = 4
 
