@@ -146,6 +146,11 @@ summary gave::
    repaired                     ss  setup WNS     16.4 TNS        0.0   hold WNS     16.7 TNS        0.0 ps
    repaired                     ff  setup WNS    229.5 TNS        0.0   hold WNS      1.5 TNS        0.0 ps
 
+The shift simulation on the netlist after the clock tree
+(``tests/scan/run.sh vai_top cts``) gave::
+
+   SCAN PASS: vai_top cts, 16 chains shift, and the broken chain 0 is caught
+
 5 Routing
 =========
 
