@@ -31,7 +31,7 @@ described in the record and section named in the last column.
      - 0
      - +1.5 (FF)
      - 0 (global route)
-     - 2,952 after 3 passes, unfinished
+     - 10 after 13 passes, unfinished
      - 461.592 x 129.600 um
      - top_place.rst, 4 and 5
    * - 2026-12-23

@@ -156,8 +156,9 @@ The shift simulation on the netlist after the clock tree
 
 Global routing of the clock-tree database had no overflow on any layer
 (M7 at 5.29% use). Detailed routing went from 18,016 violations after the
-first pass to 4,043 and then 2,952 in the next two iterations, and was still
-running when this record was written. The top's ECO, fill, GDS, static drop
+first pass to 4,043, 2,952, 761, 461 and 307, and then held at 10 for
+several iterations (13 reported in all). It was still running, at 6
+violations, when this record was written. The top's ECO, fill, GDS, static drop
 with the bump model, and its sign-off run have not been made.
 
 6 Not checked
