@@ -4,6 +4,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/$level/settings.tcl
+if {[file exists $flow_dir/$level/eco_settings.tcl]} {
+  source $flow_dir/$level/eco_settings.tcl
+}
 source $flow_dir/checks.tcl
 source $flow_dir/reports.tcl
 set_thread_count 8
@@ -11,7 +14,11 @@ set_thread_count 8
 set reports $build_dir/reports
 set scan_stitched 1
 
+# Targets of the round on extracted parasitics: hold repair aims at the
+# level's own ECO hold margin, which leaves room for the flat run; setup is
+# repaired only where it misses.
 foreach {name value} [list min_clock_layer $min_route_layer cts_setup_margin_ps 0 cts_hold_margin_ps 0 \
+                        eco_setup_margin_ps 5 eco_hold_margin_ps 0 \
                         fill_cells {FILLER FILLERxp5}] {
   if {![info exists $name]} {
     set $name $value
@@ -21,7 +28,7 @@ foreach {name value} [list min_clock_layer $min_route_layer cts_setup_margin_ps 
 set ::clock_tree_built 1
 load_stage route {ss ff}
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/${design}_$corner.spef
+  read_spef -corner $corner $build_dir/${design}_route_$corner.spef
 }
 set_repair_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_clock_layer
@@ -44,25 +51,110 @@ proc write_slack {handle label} {
   }
 }
 set summary [open $reports/eco_summary.rpt w]
-write_slack $summary "finished"
+puts $summary [format "%-24s setup below %.1f ps, hold below %.1f ps" "round targets" 0.0 $eco_hold_margin_ps]
+write_slack $summary "routed"
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# A database that meets setup and hold at both corners passes unchanged
-set clean 1
-foreach corner {ss ff} {
-  if {[sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < 0} {
-    set clean 0
+proc worst {kind} {
+  set value 1e9
+  foreach corner {ss ff} {
+    set value [expr {min($value, [sta::worst_slack $kind -scene $corner])}]
   }
+  return $value
 }
-if {$clean} {
-  puts "eco: no setup or hold violation, database unchanged"
-  save_stage eco
+
+# Hold is judged in both scan modes, as the repair treats it
+proc worst_hold {} {
+  set value 1e9
+  foreach mode {0 1} {
+    set_case_analysis $mode [get_ports scan_en]
+    set value [expr {min($value, [worst -min])}]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $value
+}
+
+set repair_setup [expr {[worst -max] < 0}]
+set repair_hold  [expr {[worst_hold] < $eco_hold_margin_ps}]
+
+# Violations that the router left are routed again in the round
+set handle [open $reports/route_drc.rpt]
+set route_violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts $summary [format "%-24s %8d" "router violations" $route_violations]
+
+# A database that meets its targets passes unchanged, with the route
+# stage's parasitics as the final ones
+if {!$repair_setup && !$repair_hold && $route_violations == 0} {
+  puts "eco: targets met, database unchanged"
+  puts $summary "no repair: targets met"
   close $summary
+  save_stage eco
+  foreach corner {ss ff tt} {
+    file copy -force $build_dir/${design}_route_$corner.spef $build_dir/${design}_$corner.spef
+  }
   exit
 }
+
+# The clock network stays as routed: its nets and tree buffers are kept
+# from repair, and its sinks (registers, clock gates, macros) are kept from
+# setup repair. A resized register would otherwise lose its clock wires
+# with the rest of its nets. Hold repair cannot buffer a net whose loads
+# are all kept, so the sinks are released for it; it only adds buffers.
+set clock_nets {}
+set clock_insts {}
+set clock_sinks {}
+set pending {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+}
+if {[llength $pending] == 0} {
+  error "eco: no clock net found from the clock ports"
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  dict set clock_nets [$net getName] $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      dict set clock_insts [$inst getName] $inst
+    } else {
+      dict set clock_sinks [$inst getName] $inst
+    }
+    # Buffers, inverters and clock gates pass the clock on
+    if {[regexp {^(BUF|INV|HB|ICG|CKINV)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+}
+foreach objects [list $clock_nets $clock_insts $clock_sinks] {
+  dict for {name object} $objects {
+    $object setDoNotTouch 1
+  }
+}
+puts "eco: [dict size $clock_nets] clock nets, [dict size $clock_insts] tree cells and [dict size $clock_sinks] sinks kept"
+puts $summary [format "%-24s %8d nets %8d cells %8d sinks" "clock network kept" \
+  [dict size $clock_nets] [dict size $clock_insts] [dict size $clock_sinks]]
 
 set before {}
 foreach inst [$block getInsts] {
@@ -71,11 +163,17 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -setup_margin $cts_setup_margin_ps
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-
-repair_hold $cts_hold_margin_ps $cts_setup_margin_ps
+if {$repair_setup} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
+dict for {name object} $clock_sinks {
+  $object setDoNotTouch 0
+}
+if {$repair_hold} {
+  repair_hold $eco_hold_margin_ps 0
+}
 
 # Cells that the round left alone are locked, so only new and resized
 # cells move in legalization
@@ -96,17 +194,22 @@ dict for {name placement} $status {
 }
 
 # A net whose pins changed loses its wires, since the router would leave
-# stubs to the old pin places
+# stubs to the old pin places. A clock net among them stops the round.
 set changed {}
+set cells_changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]
       && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
+  incr cells_changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
+      if {[dict exists $clock_nets [$net getName]]} {
+        error "eco: clock net [$net getName] changed at [$inst getName]"
+      }
       dict set changed [$net getName] $net
     }
   }
@@ -117,18 +220,44 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $changed] nets rerouted"
+puts "eco: $cells_changed cells new, resized or moved; [dict size $changed] nets rerouted"
+puts $summary [format "%-24s %8d cells %8d nets" "changed" $cells_changed [dict size $changed]]
 
 global_route -end_incremental
+
+# The kept network is released again
+foreach objects [list $clock_nets $clock_insts] {
+  dict for {name object} $objects {
+    $object setDoNotTouch 0
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_clock_layer
-# The router can stop on a pin without an access point on a net that the
-# round did not touch. That net loses its wires too, and the router runs
-# again.
+
+# Routing again from the guides with every signal wire removed is slower
+# than routing the changed nets alone, but the router can stop on a pin
+# without an access point on a net that the round did not touch. Such a net
+# loses its wires and the router runs again; a second stop, or a level that
+# asks for it, removes every signal wire.
+proc destroy_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: every signal wire removed, routing from the guides"
+}
+if {![info exists eco_reroute]} {
+  set eco_reroute changed
+}
+if {$eco_reroute eq "all"} {
+  destroy_signal_wires
+}
+set rerouted_all [expr {$eco_reroute eq "all"}]
 for {set attempt 1} {1} {incr attempt} {
   set log $reports/eco_route_$attempt.log
   if {![catch {tee -file $log [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1]} message]} {
@@ -137,17 +266,24 @@ for {set attempt 1} {1} {incr attempt} {
   set handle [open $log]
   set found [regexp {Pin (\S+) does not have access point} [read $handle] -> pin_name]
   close $handle
-  if {!$found || $attempt == 4} {
+  if {!$found || $rerouted_all} {
     error "eco: detailed_route failed: $message"
   }
+  set pin_name [string map {\\ ""} $pin_name]
   set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error "eco: no routed net on $pin_name"
+  if {$attempt == 1 && $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+    puts "eco: $pin_name has no access point, its net [[$iterm getNet] getName] is routed again"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  } else {
+    destroy_signal_wires
+    set rerouted_all 1
   }
-  puts "eco: $pin_name has no access point, its net [[$iterm getNet] getName] is routed again"
-  odb::dbWire_destroy [[$iterm getNet] getWire]
 }
+puts $summary [format "%-24s %8s" "rerouted" [expr {$rerouted_all ? "all nets" : "changed nets"}]]
 set antenna_count [check_antennas -report_file $reports/eco_antennas.rpt]
+set handle [open $reports/eco_drc.rpt]
+set eco_violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
 
 check_legal eco
 save_stage eco
@@ -156,14 +292,9 @@ save_stage eco
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {ss ff tt} {
-  write_spef $build_dir/${design}_$corner.spef
-}
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/${design}_$corner.spef
-}
+extract_and_annotate $design
 write_slack $summary "after round"
+puts $summary [format "%-24s %8d" "router violations" $eco_violations]
 puts $summary [format "%-24s %8d" "antenna violations" $antenna_count]
 close $summary
 puts [exec cat $reports/eco_summary.rpt]

@@ -105,16 +105,9 @@ save_stage route
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-# The kit has one set of extraction rules. The same parasitics are written
-# under each corner's name and read back per corner, so that every corner
-# is annotated alike.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {ss ff tt} {
-  write_spef $build_dir/${design}_$corner.spef
-}
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/${design}_$corner.spef
-}
+# The routed database's parasitics are kept under the stage's name, which
+# the ECO stage reads; the ECO stage writes the final ones.
+extract_and_annotate ${design}_route
 write_slack $summary "extracted"
 
 # ----------------------------------------------------------------------------

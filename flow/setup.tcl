@@ -178,6 +178,46 @@ proc set_parasitic_model {} {
   set_wire_rc -clock -layer M5
 }
 
+# Extraction takes each cut layer's resistance from the database, where the
+# technology LEF leaves it at zero. The kit's per-cut values (kilohms in the
+# platform's RC file) are set in ohms, as the sign-off extraction sets them,
+# so that extracted timing in the flow reads the same vias as sign-off.
+proc set_cut_resistances {} {
+  global platform_dir
+  set tech [ord::get_db_tech]
+  set handle [open $platform_dir/setRC.tcl]
+  set count 0
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kilohms]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        error "set_cut_resistances: no cut layer $name"
+      }
+      $layer setResistance [expr {$kilohms * 1000.0}]
+      incr count
+    }
+  }
+  close $handle
+  if {$count == 0} {
+    error "set_cut_resistances: no via resistance in $platform_dir/setRC.tcl"
+  }
+}
+
+# Extraction of the routed database, written as one SPEF a corner under
+# the name given (build/LEVEL/NAME_CORNER.spef) and read back per corner.
+# The kit has one set of extraction rules, so the corners' files are equal.
+proc extract_and_annotate {name} {
+  global platform_dir build_dir
+  set_cut_resistances
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  foreach corner {ss ff tt} {
+    write_spef $build_dir/${name}_$corner.spef
+  }
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/${name}_$corner.spef
+  }
+}
+
 # Every get_* in an SDC must match, so a renamed port or cell stops the run
 # instead of leaving a path unconstrained.
 proc read_sdc_strict {files} {

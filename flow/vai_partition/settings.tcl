@@ -93,10 +93,17 @@ set scan_max_length    1500
 
 # Tree buffers by drive, the last one at the root, in the first flavour.
 # Hold repair leaves a few picoseconds for the flat run, which reads hold
-# inside a block slightly worse than the block alone.
+# inside a block slightly worse than the block alone. The margin at the
+# tree and global route is 14 ps, since the routed, extracted database
+# read FF hold some 10 ps lower than the global-route estimate (route stage
+# at a margin of 8 ps: +2.5 ps in the flow without via resistance, -1.8 ps
+# at sign-off). The ECO round on extracted parasitics then repairs every
+# endpoint under 8 ps.
 set clock_buffers       {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 set cts_setup_margin_ps 30
-set cts_hold_margin_ps  8
+set cts_hold_margin_ps  14
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps  8
 
 # Each SRAM's own clock buffer is fed two levels above its nearest leaf,
 # so that it is clocked ahead of the registers around it. Its inputs have

@@ -116,6 +116,9 @@ set max_route_layer    M7
 set max_clock_layer    M7
 set min_clock_layer    M4
 
+# The abstract carries the M8 and M9 supply straps for the chip grid
+set view_ceiling_layer M9
+
 # The global router takes the top routing layer above an obstructed layer
 # of a block as blocked, which closes M7 over every partition. It is
 # therefore given M8 as well, with no capacity there.
@@ -178,6 +181,8 @@ set scan_max_length    1500
 set clock_buffers       {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 set cts_setup_margin_ps 30
 set cts_hold_margin_ps  12
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps  6
 
 # Partition clock pins hang on buffers of their own at the root, and the
 # register tree is delayed to the partition registers' arrival by whole
