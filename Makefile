@@ -22,7 +22,8 @@ OPENROAD := openroad -no_init -exit
 
 COMMON := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/$(LEVEL)/settings.tcl
 SDC    := $(wildcard constraints/$(LEVEL)_*.sdc)
-BLOCKS := $(filter-out $(BUILD)/views/%,$(wildcard build/*/views/*))
+BLOCKS_vai_top := vai_partition
+BLOCKS := $(foreach block,$(BLOCKS_$(LEVEL)),$(wildcard build/$(block)/views/*))
 hook    = $(wildcard flow/$(LEVEL)/$(1).tcl)
 
 LEVEL_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))')
@@ -42,7 +43,7 @@ CTS_IN       := $(COMMON) flow/cts.tcl $(SDC) $(BUILD)/stitch.odb
 ROUTE_IN     := $(COMMON) flow/route.tcl $(SDC) $(BUILD)/cts.odb
 FINISH_IN    := $(COMMON) flow/finish.tcl $(wildcard flow/gds/*) $(BUILD)/eco.odb
 VIEWS_IN     := $(COMMON) flow/views.tcl $(SDC) $(BUILD)/final.odb
-ECO_IN       := $(COMMON) flow/eco.tcl $(SDC) $(BUILD)/route.odb
+ECO_IN       := $(COMMON) flow/eco.tcl $(call hook,eco_settings) $(SDC) $(BUILD)/route.odb
 
 # A stage reruns when the hash of its inputs changes, never on dates alone:
 # the hash file is rewritten only when its content differs
@@ -56,7 +57,8 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: all synth floorplan pdn global_place place stitch cts route finish views eco ci ci-flow clean FORCE
+.PHONY: all synth floorplan pdn global_place place stitch cts route finish views eco ci ci-flow \
+        signoff handoff levels clean FORCE
 
 all: views
 
@@ -125,6 +127,21 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash
 	  tail -1 $(LOGS)/views_$$corner.log; \
 	done
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Both levels, sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+# The partition is built first, since the top reads its views
+levels:
+	$(MAKE) LEVEL=vai_partition views
+	$(MAKE) LEVEL=vai_top views
+
+signoff: levels
+	scripts/release.sh
+
+handoff: levels
+	scripts/handoff.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -30,16 +30,19 @@ if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $lef
 
   # Layers above the level's own stay free for the level above it
+  if {![info exists view_ceiling_layer]} {
+    set view_ceiling_layer $max_route_layer
+  }
   set tech [[ord::get_db] getTech]
-  set ceiling [[$tech findLayer $max_route_layer] getNumber]
+  set ceiling [[$tech findLayer $view_ceiling_layer] getNumber]
   set handle [open $lef]
   set text [read $handle]
   close $handle
   foreach layer [$tech getLayers] {
     set name [$layer getName]
     if {[$layer getNumber] > $ceiling && [regexp "LAYER\\s+$name\\s*;" $text]} {
-      error "views: $lef uses $name, above $max_route_layer"
+      error "views: $lef uses $name, above $view_ceiling_layer"
     }
   }
-  puts "views: $lef keeps to $max_route_layer and below"
+  puts "views: $lef keeps to $view_ceiling_layer and below"
 }

@@ -3,7 +3,8 @@
 # ============================================================================
 #
 # Usage: env SESSION=budget|flat MODE=func|shift CORNER=ss|ff [STAGE=final|place]
-#          [PARTITION_NETLIST= PARTITION_SPEF= TOP_NETLIST= TOP_SPEF= BUDGET= OUT=]
+#          [PARTITION_NETLIST= PARTITION_SPEF= TOP_NETLIST= TOP_SPEF= BUDGET= OUT=
+#          PARTITION_SDC_DIR=]
 #          sta -no_splash -exit scripts/flat_timing.tcl
 #        env SESSION=export LEVEL=vai_partition|vai_top CORNER=ss|ff STAGE=place
 #          openroad -no_init -exit scripts/flat_timing.tcl
@@ -11,7 +12,8 @@
 #        at place: OUT/LEVEL.v and OUT/LEVEL_CORNER.spef, which the export
 #        session writes from build/LEVEL/place.odb with the placement estimate.
 #        The budget session writes OUT/budget_MODE_CORNER.txt, which the flat
-#        session reads. OUT is build/flat_timing/STAGE.)
+#        session reads. OUT is build/flat_timing/STAGE. The budget session
+#        reads PARTITION_SDC_DIR/vai_partition_MODE.sdc, constraints/ by default.)
 
 set session [expr {[info exists ::env(SESSION)] ? $::env(SESSION) : ""}]
 set corner  [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
@@ -140,7 +142,13 @@ if {$black_boxes > 0} {
 set ::clock_tree_built [expr {$stage eq "final"}]
 
 if {$session eq "budget"} {
-  read_sdc_strict [list $project_dir/constraints/vai_partition_$mode.sdc]
+  set sdc_dir [expr {[info exists ::env(PARTITION_SDC_DIR)] ? $::env(PARTITION_SDC_DIR) : "$project_dir/constraints"}]
+  set sdc_file $sdc_dir/vai_partition_$mode.sdc
+  if {![file isfile $sdc_file]} {
+    error "flat_timing: no partition constraints $sdc_file"
+  }
+  read_sdc_strict [list $sdc_file]
+  puts "flat_timing: partition constraints $sdc_file"
 } else {
   read_sdc_strict [list $project_dir/constraints/vai_top_$mode.sdc]
 

@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# ============================================================================
+# release.sh : sign-off and own target checks of both levels
+# ============================================================================
+#
+# Usage: scripts/release.sh   (make signoff, after both levels are built)
+#        SIGNOFF_ARGS="--record" adds the run to runs/signoff.csv
+
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/release
+jobs=${RELEASE_JOBS:-8}
+mkdir -p "$out"
+rm -f "$out"/*.status
+
+# step NAME MINUTES COMMAND...
+step() {
+  local name=$1 minutes=$2
+  shift 2
+  local log=$out/$name.log began status result=PASS
+  began=$(date +%s)
+  echo "release: $name started"
+  timeout --kill-after=60 "${minutes}m" "$@" > "$log" 2>&1
+  status=$?
+  if [ $status -eq 124 ] || [ $status -eq 137 ]; then
+    result=TIMEOUT
+  elif [ $status -ne 0 ]; then
+    result=FAIL
+  fi
+  echo "$result $(( $(date +%s) - began )) $log" > "$out/$name.status"
+  echo "release: $name $result"
+}
+
+openroad_step() {
+  local name=$1 script=$2
+  shift 2
+  step "$name" 20 env "$@" openroad -exit -no_splash -no_init -threads 4 "$script"
+}
+
+# Sign-off runs
+for level in vai_partition vai_top; do
+  # shellcheck disable=SC2086
+  step "signoff_$level" 240 signoff run "signoff/$level.toml" -j "$jobs" \
+    --out "build/signoff_runs/release_$level" ${SIGNOFF_ARGS:-}
+done
+
+# Targets that the sign-off command does not measure
+for level in vai_partition vai_top; do
+  openroad_step "floorplan_$level" scripts/check_floorplan.tcl LEVEL=$level STAGE=final
+  openroad_step "vt_$level" scripts/vt_share.tcl LEVEL=$level STAGE=final
+  step "scan_$level" 30 tests/scan/run.sh $level final
+  step "xprop_$level" 30 tests/xprop/run.sh $level build/$level/final.v
+done
+openroad_step utilization scripts/utilization.tcl LEVEL=vai_partition
+step latency 20 env LATENCY_BUILD=$out/latency tests/latency/run.sh
+step flat_timing 60 scripts/flat_timing.sh final
+
+# Summary
+passed=0
+failed=0
+echo
+printf "%-24s %-8s %8s  %s\n" step result seconds log
+for status in "$out"/*.status; do
+  read -r result seconds log < "$status"
+  printf "%-24s %-8s %8s  %s\n" "$(basename "$status" .status)" "$result" "$seconds" "$log"
+  if [ "$result" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+echo
+grep -H -E '^(SIGNOFF |CHECK |LATENCY |SCAN |XPROP |FLAT |UTILIZATION |VT )' "$out"/*.log 2>/dev/null \
+  | sed -E 's|^[^:]*/([a-z_]+)\.log:|  \1: |'
+echo "release: $passed passed, $failed failed"
+[ $failed -eq 0 ]
