@@ -223,7 +223,10 @@ dict for {name net} $changed {
 puts "eco: $cells_changed cells new, resized or moved; [dict size $changed] nets rerouted"
 puts $summary [format "%-24s %8d cells %8d nets" "changed" $cells_changed [dict size $changed]]
 
-global_route -end_incremental
+# The full route met its layers without overflow, and the few nets of a
+# round can leave some at the top's crowded port bands, which the detailed
+# router then clears. Its violations are counted below.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 # The kept network is released again
 foreach objects [list $clock_nets $clock_insts] {

@@ -1,15 +1,15 @@
 name,figure,value
 vai_partition,bench_pixel_cycles,16
 vai_partition,bench_vertex_cycles,32
-vai_partition,cell_area_um2,4527.78
+vai_partition,cell_area_um2,4613.55
 vai_partition,core_area_um2,11490.4
 vai_partition,die_area_um2,11612.7
 vai_partition,excepted_endpoints,0
 vai_partition,exceptions,2
-vai_partition,hold_slack_ns,-0.001804
+vai_partition,hold_slack_ns,0.008728
 vai_partition,period_ns,1
-vai_partition,power_mw,54.3723
-vai_partition,setup_slack_ns,0.035629
+vai_partition,power_mw,54.5172
+vai_partition,setup_slack_ns,0.002459
 vai_partition,synth_cells,30121
 vai_partition,timed_endpoints,17454
-vai_partition,wire_length_um,155942
+vai_partition,wire_length_um,162268
