@@ -244,8 +244,8 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 # Routing again from the guides with every signal wire removed is slower
 # than routing the changed nets alone, but the router can stop on a pin
 # without an access point on a net that the round did not touch. Such a net
-# loses its wires and the router runs again; a second stop, or a level that
-# asks for it, removes every signal wire.
+# loses its wires and the router runs again; a fourth stop, or a level
+# that asks for it, removes every signal wire.
 proc destroy_signal_wires {} {
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -272,9 +272,12 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$found || $rerouted_all} {
     error "eco: detailed_route failed: $message"
   }
-  set pin_name [string map {\\ ""} $pin_name]
+  # Database names keep the escaped brackets that the router prints
   set iterm [$block findITerm $pin_name]
-  if {$attempt == 1 && $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+  }
+  if {$attempt <= 3 && $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
     puts "eco: $pin_name has no access point, its net [[$iterm getNet] getName] is routed again"
     odb::dbWire_destroy [[$iterm getNet] getWire]
   } else {
