@@ -25,6 +25,16 @@ described in the record and section named in the last column.
      - Area
      - Record
    * - 2026-12-23
+     - vai_partition
+     - sign-off, third build
+     - +2.5
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 226.368 x 51.300 um
+     - partition_route.rst, 4
+   * - 2026-12-23
      - vai_top
      - cts (placement estimate)
      - +16.4

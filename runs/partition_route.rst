@@ -10,7 +10,9 @@ These runs took ``vai_partition`` from placement through scan stitching,
 clock tree, routing, fill and GDS, and then through a full ``signoff run``,
 on 2026-12-23. The first run used the stages of commit ``8e87039``. The
 second run changed the SRAM power grid and the hold repair and was built
-from an empty stage history.
+from an empty stage history. The third build, from synthesis with the flow
+of commit ``87456da`` and the ECO fixes up to ``002e21e``, is the one that
+was signed off.
 
 1 First routed run
 ==================
@@ -122,3 +124,103 @@ and ``tests/scan/run.sh vai_partition final`` gave::
 
    FIGURE chains 4 longest 1004 cycles 1260
    SCAN PASS: vai_partition final, 4 chains shift, and the broken chain 0 is caught
+
+4 Third build and sign-off
+==========================
+
+Sign-off reads every via at the kit's per-cut resistance (17.2 ohm on V1 to
+V3), while the flow had extracted with the technology LEF's zero. That was
+most of the 4.3 ps between the second build's +2.5 ps of FF hold in the flow
+and -1.8 ps at sign-off. The flow now sets the same cut resistances before
+extraction. The tree and global-route hold margin went from 8 to 14 ps, and
+the ECO round repairs every hold endpoint under 8 ps on the extracted
+parasitics.
+
+The ECO round of the second build had lost clock wires, because a resized
+register's nets were all rerouted, its clock net among them. The round now
+keeps the clock nets and tree buffers from every repair and the clock sinks
+from setup repair, and it stops if a clock net changes. Its first router run
+stopped on a pin without an access point (DRT-1231) on a net the round had
+not touched, and the pin was then looked up without its escaped brackets, so
+the retry had no net to reroute. The partition's round now routes every
+signal net again from the guides (flow/vai_partition/eco_settings.tcl), and
+the lookup is fixed for the top.
+
+The stage summaries of the third build read::
+
+   route     extracted  ss  setup WNS     -2.3 TNS       -3.2   hold WNS     24.7 TNS        0.0 ps
+   route     extracted  ff  setup WNS    153.5 TNS        0.0   hold WNS      1.9 TNS        0.0 ps
+   eco       changed        18 cells       36 nets
+   eco       after round ss  setup WNS      5.4 TNS        0.0   hold WNS     29.7 TNS        0.0 ps
+   eco       after round ff  setup WNS    155.8 TNS        0.0   hold WNS      8.7 TNS        0.0 ps
+   eco       router violations 0, antenna violations 0
+
+The ECO round resized five cells for setup (four to SLVT) and added 13 hold
+buffers. The full sign-off run (``signoff run signoff/vai_partition.toml
+-j 6 --record``, output ``build/signoff_runs/part_s5``) ended::
+
+   SIGNOFF PASS vai_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The following table compares the second and third builds at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second build
+     - Third build
+   * - Setup slack, SS
+     - +35.6 ps
+     - +2.5 ps (wr_data[117] to its port register)
+   * - Hold slack, FF
+     - -1.8 ps
+     - +8.7 ps
+   * - Placed cells
+     - 33,072
+     - 33,923
+   * - Utilization
+     - 58.26%
+     - 59.00%
+   * - Power (TT)
+     - 54.4 mW
+     - 54.5 mW
+   * - Static drop, VDD and VSS
+     - below 0.75%
+     - 0.548% and 0.704%
+   * - Port skew, SS
+     - not read
+     - 12.3 ps
+   * - Clock pin slew, TT
+     - not read
+     - 52.3 ps
+
+The higher hold margin cost setup on the input paths from ``wr_data``, whose
+port registers are clocked some 37 ps ahead of the mean at SS and took two
+hold buffers each. Those paths bind at +2.5 ps.
+
+The drop figures use the sign-off default, with each rail fed over its 30
+M6 pin straps. A run with the rails fed instead at 210 points on those
+straps, one under each M7 strap of the top, passed VDD and failed VSS
+(``signoff run --only ir`` on a configuration outside the repository,
+output ``build/signoff_runs/part_ir_m7feed2``)::
+
+   fail drop/VSS: 0.86314 % (at most 0.75), 6.04 mV at clkbuf_leaf_14_clk_regs (110.916, 29.43)
+
+That feed is closer to what the top gives the partition, and it is listed as
+open in the README.
+
+On the final netlist, ``tests/scan/run.sh vai_partition final`` and
+``tests/xprop/run.sh vai_partition build/vai_partition/final.v`` gave::
+
+   FIGURE chains 4 longest 1004 cycles 1260
+   SCAN PASS: vai_partition final, 4 chains shift, and the broken chain 0 is caught
+   XPROP PASS: 4 control outputs known after 32 reset cycles
+
+``scripts/check_floorplan.tcl`` and ``scripts/vt_share.tcl`` with
+``STAGE=final`` gave::
+
+   PASS  layers             signals to M6, supplies to M6, views to M6; 33007 special shapes, 34272 routed nets
+   CHECK PASS vai_partition
+   VT PASS: SLVT 0.58% of cells, limit 35%
+
+The routed partition is shown in ``runs/vai_partition_final.png``.
