@@ -35,6 +35,8 @@ name = "vai_partition"
 lef  = "build/vai_partition/views/vai_partition.lef"
 gds  = "build/vai_partition/final.gds"
 lib  = { slow = "build/vai_partition/views/vai_partition_SS.lib", fast = "build/vai_partition/views/vai_partition_FF.lib", typical = "build/vai_partition/views/vai_partition_TT.lib" }
+# The partition's own full run, as scripts/release.sh writes it
+report = "build/signoff_runs/release_vai_partition/report.json"
 
 # Scan
 [[inserted]]
