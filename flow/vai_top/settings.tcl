@@ -191,3 +191,12 @@ set block_clock_buffer  BUFx12f
 set block_delay_buffer  BUFx12f
 set block_delay_stages  12
 set keep_clock_tree     1
+
+# ----------------------------------------------------------------------------
+# Fill and GDS
+# ----------------------------------------------------------------------------
+
+# The partitions' SRAM models have no layout in the kit, so they stay empty
+# cells in the merged GDS, as in the partition's own
+set fill_cells         {FILLER FILLERxp5}
+set gds_allow_empty    {fake.*}
