@@ -25,6 +25,16 @@ described in the record and section named in the last column.
      - Area
      - Record
    * - 2026-12-23
+     - vai_top
+     - sign-off, routing-stage database
+     - +3.7
+     - 0
+     - -8.0 (FF)
+     - 0
+     - 2 router, 20,983 deck markers
+     - 461.592 x 129.600 um
+     - top_route.rst
+   * - 2026-12-23
      - vai_partition
      - sign-off, third build
      - +2.5

@@ -49,3 +49,9 @@ reason = "scan chains are stitched after synthesis; functional mode holds scan_e
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan lock-up latches, open while clk is low, hand each top segment to its partition chain half a cycle late; each drives only a partition scan input, which is read only while scan_en is high"
+
+# Reserved tag bits
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[155]", "res_data[156]", "res_data[157]", "res_data[158]", "res_data[159]"]
+reason = "bits 31:27 of the result tag are reserved and always zero (Interface, section 6.3)"
