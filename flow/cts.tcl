@@ -77,6 +77,13 @@ set buffers [lmap name $clock_buffers {string cat $name _ASAP7_75t_ $vt}]
 clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
   -sink_clustering_enable -repair_clock_nets
 
+# The library's slew limit lets a tree net run some 100 um, which breaks
+# the clock slew limit of the sign-off. A level with a long, narrow core
+# gives its tree nets a length limit of its own.
+if {[info exists clock_max_wire_um]} {
+  repair_clock_nets -max_wire_length $clock_max_wire_um
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
@@ -219,24 +226,20 @@ puts [exec cat $reports/cts_macro_clocks.rpt]
 # Hardened block clock pins on the root
 # ----------------------------------------------------------------------------
 
-# Insertion delay of a block's clock pin from its timing view at a corner,
-# the mean of its rising and falling max_clock_tree_path
+# Mean clock arrival at a block's registers after its clock pin, as the
+# block's views give it for a corner. The view's clock tree paths reach
+# only its earliest and latest registers, and balancing to the latest one
+# clocked the top's registers 40 to 65 ps after the blocks' in flat timing.
 proc view_insertion {master pin corner} {
   global block_views corner_code
-  set file [dict get $block_views $master]/${master}_[dict get $corner_code $corner].lib
+  set file [dict get $block_views $master]/${master}_[dict get $corner_code $corner].clock
   set handle [open $file]
   set text [read $handle]
   close $handle
-  if {![regexp -indices [format {pin\s*\(\s*"?%s"?\s*\)\s*\{} $pin] $text found]} {
-    error "cts: no pin $pin in $file"
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s*$} $text -> clock arrival] || $clock ne $pin} {
+    error "cts: no clock arrival for $master/$pin in $file"
   }
-  set start [lindex $found 1]
-  set end   [string first "\n    pin" $text $start]
-  set body  [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);} $body -> rise fall]} {
-    error "cts: no max_clock_tree_path on $master/$pin in $file"
-  }
-  return [expr {($rise + $fall) / 2.0}]
+  return $arrival
 }
 
 # Rising clock arrival at a pin, midway between early and late; asking

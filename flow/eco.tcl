@@ -163,9 +163,16 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# A level can keep setup repair to sizing and Vt swaps. Rebuffering builds
+# its trees from global routes, and on the routed top it stopped at a
+# route that reached one of a net's two pins (RSZ-0074).
+set setup_moves {}
+if {[info exists eco_setup_sizing_only] && $eco_setup_sizing_only} {
+  set setup_moves {-skip_buffering -skip_gate_cloning}
+}
 if {$repair_setup} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal {*}$setup_moves
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
 dict for {name object} $clock_sinks {

@@ -24,9 +24,13 @@ load_stage cts {ss ff}
 set_repair_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_clock_layer
 
+# The detailed router takes its layers from the block's routing layers
+# when pin access starts it, so pin access runs with the level's own.
 # The global router blocks its top layer where that lies right above a
-# block's top obstruction, so such a level lets it have one layer more,
-# with no capacity there. Detailed routing keeps to the level's own layers.
+# block's top obstruction, so such a level then lets it have one layer
+# more, with no capacity there. With that ceiling set before pin access,
+# the detailed router laid signal wires on it.
+pin_access
 if {[info exists router_ceiling]} {
   set_routing_layers -signal $min_route_layer-$router_ceiling -clock $min_clock_layer-$router_ceiling
   set_global_routing_layer_adjustment $router_ceiling 1.0
@@ -40,9 +44,8 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-pin_access
-tee -file $reports/route_congestion.rpt \
-  {global_route -congestion_report_file $reports/route_congestion_markers.rpt -verbose}
+tee -file $reports/route_congestion.rpt [list global_route \
+  -congestion_report_file $reports/route_congestion_markers.rpt -verbose]
 estimate_parasitics -global_routing
 
 set summary [open $reports/route_summary.rpt w]

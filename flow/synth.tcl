@@ -44,6 +44,15 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
+# Synthesis's own memory pass widens an unpacked array, packing several
+# elements into one word, and the registers then carry the names of other
+# elements, which breaks matching them to the RTL. A level that has such
+# arrays maps them here, one register word per element.
+if {[info exists synth_memory_nowiden] && $synth_memory_nowiden} {
+  yosys proc
+  memory -nowiden
+}
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------

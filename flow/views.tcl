@@ -21,6 +21,15 @@ read_spef $build_dir/${design}_$corner.spef
 set code [dict get $corner_code $corner]
 write_timing_model -library_name ${design}_$code $views_dir/${design}_$code.lib
 
+# Mean clock arrival at the registers, from the clock pin
+# The view's clock tree paths give only the earliest and latest registers,
+# and the level above balances its own registers to this mean, from which
+# the block's port budgets also count.
+set clock [lindex [all_clocks] 0]
+set handle [open $views_dir/${design}_$code.clock w]
+puts $handle [format "%s %.3f" [get_property $clock name] [mean_clock_arrival [get_property $clock name] $corner]]
+close $handle
+
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------

@@ -80,6 +80,14 @@ make_tracks M7 -x_offset $m7_track_offset -x_pitch $m7_track_pitch \
 # starts half a strap width below it
 set straps [strap_windows [expr {$strap_m7_offset - $strap_m7_width / 2}] \
   $strap_m7_width $strap_m7_spacing $strap_m7_pitch]
+
+# Pins also keep M7's spacing to wide metal from the straps. At the plain
+# clearance, place_pin moved some of them one track on, 0.256 um from a
+# strap, and their nets overflowed global routing.
+set m7_wide_spacing    0.32
+lassign $straps strap_from strap_to strap_pitch
+set straps [list [expr {$strap_from - $m7_wide_spacing}] [expr {$strap_to + $m7_wide_spacing}] $strap_pitch]
+
 set centre [expr {$die_width / 2}]
 
 proc port_span {groups} {

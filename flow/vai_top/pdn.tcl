@@ -24,7 +24,7 @@ add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -spacing $strap_m8_sp
 add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -spacing $strap_m9_spacing \
   -pitch $strap_m9_pitch -offset $strap_m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
@@ -32,9 +32,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # Partitions
 # ----------------------------------------------------------------------------
 
-# The M7 straps land on each partition's M6 supply pins
+# The M7 straps land on each partition's M6 supply pins. The grid's halo
+# is half a row, because at the placement halo the stacked vias on the
+# spine's outer rails touched it and were left out, which cut the outer
+# VSS rails off the straps.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [lrepeat 4 $pdn_macro_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen

@@ -22,7 +22,49 @@ set_global_routing_layer_adjustment $router_ceiling 1.0
 # ----------------------------------------------------------------------------
 
 buffer_ports -buffer_cell $port_buffer
+
+# Each port buffer stands in the spine row nearest its port, straight below
+# or above it, and is fixed while the placer spreads the rest. Placed by
+# their loads, input buffers stood up to 195 um from their ports and their
+# inputs saw 456 ps of slew at SS. The nets from the ports are kept from
+# repair, so hold buffers go behind the port buffers.
+set block [ord::get_db_block]
+set row_low  ""
+set row_high ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_low  [expr {$row_low eq "" ? [$box yMin] : min($row_low, [$box yMin])}]
+  set row_high [expr {$row_high eq "" ? [$box yMax] : max($row_high, [$box yMax])}]
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} {
+    continue
+  }
+  set master [$buffer getMaster]
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+  set y [expr {[$pin yMin] > $row_high ? $row_high - [$master getHeight] : $row_low}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  $net setDoNotTouch 1
+  lappend port_buffers $buffer
+}
+puts "place: [llength $port_buffers] port buffers at their ports"
+
 global_placement -timing_driven -routability_driven -density $place_density
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

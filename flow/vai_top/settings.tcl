@@ -22,6 +22,9 @@ set clock_gate_min     8
 set abc_target_ps      850
 set abc_vts           {LVT}
 
+# The reciprocal unit's arrays are mapped before synthesis widens them
+set synth_memory_nowiden 1
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -129,19 +132,23 @@ set router_ceiling     M8
 # ----------------------------------------------------------------------------
 
 # M7 pairs cross every partition M6 strap, so each pair is a partition
-# feed. M8 and M9 carry power only.
+# feed. M8 and M9 carry power only. A partition's current enters its M6
+# pins at their centres in the drop analysis, so the M7 straps stand at
+# the partition's own M6 pitch and M8 at half the M9 pitch, which shortens
+# the M7 runs that carry it to M8.
 set strap_m7_width     0.544
 set strap_m7_spacing   0.256
-set strap_m7_pitch     10.8
+set strap_m7_pitch     5.4
 set strap_m7_offset    2.4
 set strap_m8_width     1.6
 set strap_m8_spacing   0.8
-set strap_m8_pitch     12.0
+set strap_m8_pitch     6.0
 set strap_m8_offset    2.0
 set strap_m9_width     1.6
 set strap_m9_spacing   0.8
 set strap_m9_pitch     12.5
 set strap_m9_offset    4.0
+set pdn_macro_halo     0.27
 
 # Via arrays spaced for the V6 and V8 rules
 set cut_pitch_m6_m7    0.078
@@ -183,6 +190,10 @@ set cts_setup_margin_ps 30
 set cts_hold_margin_ps  12
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps  6
+
+# Tree nets in the spine ran up to 100 um from their buffer, and their
+# registers saw up to 147 ps of clock slew at TT against 60 ps
+set clock_max_wire_um   40
 
 # Partition clock pins hang on buffers of their own at the root, and the
 # register tree is delayed to the partition registers' arrival by whole
