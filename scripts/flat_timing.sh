@@ -42,9 +42,10 @@ sessions() {
           sta -no_splash -exit scripts/flat_timing.tcl > "$log" 2>&1 \
           || { grep -m 3 '^Error' "$log"; fail "$session session, $mode at $corner, see $log"; }
       done
-      summary=$(grep '^flat_timing: flat worst' "$log")
+      summary=$(grep '^flat_timing: flat worst' "$log" || true)
+      [ -n "$summary" ] || fail "no flat worst slack in $log"
       echo "$mode $corner: ${summary#flat_timing: }"
-      grep -E "^flat_timing: [0-9]+ port slacks" "$log" | sed "s/^flat_timing:/$mode $corner:/"
+      grep -E "^flat_timing: (top port paths|[0-9]+ port slacks)" "$log" | sed "s/^flat_timing:/$mode $corner:/"
       if echo "$summary" | grep -q -e '-[0-9]'; then
         failed="$failed $mode/$corner"
       fi
@@ -91,5 +92,5 @@ fi
 # ----------------------------------------------------------------------------
 
 sessions "$out"
-[ -z "$failed" ] || fail "negative flat slack in$failed, tables in $out"
-echo "FLAT PASS: no negative flat slack in either mode at SS and FF, tables in $out"
+[ -z "$failed" ] || fail "negative flat slack on internal paths in$failed, tables in $out"
+echo "FLAT PASS: no negative flat slack on internal paths in either mode at SS and FF, tables in $out"

@@ -152,6 +152,12 @@ if {$session eq "budget"} {
 } else {
   read_sdc_strict [list $project_dir/constraints/vai_top_$mode.sdc]
 
+  # The top's port delays are taken from the mean arrival of every register
+  # in view, which here is mostly partition registers, so paths from and to
+  # top ports get groups of their own and are kept out of the flat judgement
+  group_path -name top_inputs -from [all_inputs -no_clocks]
+  group_path -name top_outputs -to [all_outputs]
+
   # The partition constraints give the typical-only SRAM views twice the
   # margin, and the flat run keeps it so that both sides see the same cells
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
@@ -312,7 +318,55 @@ foreach instance $instances {
 }
 close $handle
 
+# ----------------------------------------------------------------------------
+# Worst slack, internal paths and top ports apart
+# ----------------------------------------------------------------------------
+
+proc is_port {pin} {
+  return [expr {$pin ne "NULL" && [$pin is_top_level_port]}]
+}
+
+# Worst slack of each kind of group in ps, "-" where it has no path. A path
+# from the clk port as data is in no top group, so every internal worst is
+# checked for a port at either end.
+proc group_worst {side} {
+  set worst [dict create internal "" top ""]
+  foreach group [sta::path_group_names] {
+    set kind [expr {$group in {top_inputs top_outputs} ? "top" : "internal"}]
+    # An unknown group name reads as every group, hence the list and the count
+    set path_ends [find_timing_paths -path_delay $side -group_path_count 1 -path_group [list $group]]
+    if {[llength $path_ends] > 1} {
+      error "flat_timing: [llength $path_ends] worst paths for group $group"
+    }
+    foreach path_end $path_ends {
+      set start [get_property $path_end startpoint]
+      set end   [get_property $path_end endpoint]
+      if {$kind eq "internal" && ([is_port $start] || [is_port $end])} {
+        error "flat_timing: group $group holds a top port path,\
+          [get_full_name $start] to [get_full_name $end]"
+      }
+      set slack [expr {[$path_end slack] * 1e12}]
+      set present [dict get $worst $kind]
+      if {$present eq "" || $slack < $present} {
+        dict set worst $kind $slack
+      }
+    }
+  }
+  dict for {kind slack} $worst {
+    dict set worst $kind [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
+  }
+  return $worst
+}
+
+set setup [group_worst max]
+set hold  [group_worst min]
+if {[dict get $setup internal] eq "-" || [dict get $hold internal] eq "-"} {
+  error "flat_timing: no internal path found for setup or hold"
+}
+
 puts "flat_timing: $rows instance ports in $table"
-puts "flat_timing: flat worst setup [worst max] ps, hold [worst min] ps"
+puts "flat_timing: flat worst setup [dict get $setup internal] ps, hold [dict get $hold internal] ps"
+puts "flat_timing: top port paths, not judged (against the flat mean arrival):\
+  worst setup [dict get $setup top] ps, hold [dict get $hold top] ps"
 puts "flat_timing: [llength $below] port slacks lower in the flat run than budgeted"
 puts "flat_timing: [llength $negative] port slacks negative[expr {[llength $negative] ? ": [join $negative {, }]" : ""}]"

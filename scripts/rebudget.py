@@ -24,6 +24,11 @@ CORNERS = ("ss", "ff")
 SETUP_MARGIN = 20
 HOLD_MARGIN = 10
 
+# A hold buffer is about twice as slow at SS as at FF, so a hold shortfall
+# is left to the partition's hold repair only where the port's -max gives
+# back more than this many times the shortfall
+HOLD_REPAIR_FACTOR = 2
+
 
 class RebudgetError(Exception):
     pass
@@ -221,18 +226,23 @@ def binding_entry(present, port):
 # ----------------------------------------------------------------------------
 
 def external_times(tables, present, port):
-    """Worst top-side time at a port: latest for setup, earliest for hold."""
-    latest = None
+    """Worst top-side time at a port: latest for setup in each mode, earliest for hold."""
+    latest = {}
     earliest = None
     for mode in MODES:
+        # A top path from a top port starts at that mode's input delay, so
+        # the latest time holds only for the period it was timed at
+        latest[mode] = None
         rows, _ = tables[(mode, "ss")]
         for instance in INSTANCES:
             _, budget_setup, flat_setup, _, _ = rows[(instance, port)]
             if budget_setup is None or flat_setup is None:
                 continue
             time = present[mode][(port, "max")] + budget_setup - flat_setup
-            if latest is None or time > latest[0]:
-                latest = (time, flat_setup, instance, f"{mode}_ss")
+            if latest[mode] is None or time > latest[mode][0]:
+                latest[mode] = (time, flat_setup, instance, f"{mode}_ss")
+
+        # Hold does not depend on the period, so both modes bound -min
         rows, _ = tables[(mode, "ff")]
         for instance in INSTANCES:
             _, _, _, budget_hold, flat_hold = rows[(instance, port)]
@@ -244,18 +254,25 @@ def external_times(tables, present, port):
     return latest, earliest
 
 
+def is_measured(entry):
+    return entry["earliest"] is not None or any(entry["latest"].values())
+
+
 def rebudget(tables, ports, directions, present):
     budgets = []
     shortfalls = []
+    repairs = []
     for port in ports:
         if (port, "max") not in present["func"]:
             continue
         latest, earliest = external_times(tables, present, port)
         entry = {"port": port, "direction": directions[port], "latest": latest, "earliest": earliest}
+        hold_short = []
+        released = []
         for mode in MODES:
             old_max = present[mode][(port, "max")]
             old_min = present[mode][(port, "min")]
-            new_max = old_max if latest is None else Decimal(math.ceil(latest[0]) + SETUP_MARGIN)
+            new_max = old_max if latest[mode] is None else Decimal(math.ceil(latest[mode][0]) + SETUP_MARGIN)
             new_min = old_min if earliest is None else Decimal(math.floor(earliest[0]) - HOLD_MARGIN)
             entry[mode] = (old_max, old_min, new_max, new_min)
 
@@ -264,14 +281,26 @@ def rebudget(tables, ports, directions, present):
             ff_rows, _ = tables[(mode, "ff")]
             budget_setup = ss_rows[(INSTANCES[0], port)][1]
             budget_hold = ff_rows[(INSTANCES[0], port)][3]
+            if budget_setup is not None:
+                released.append(old_max - new_max)
             if budget_setup is not None and budget_setup - (new_max - old_max) < 0:
                 shortfalls.append(f"{port} -max {new_max} ps leaves the partition "
-                                f"{budget_setup - (new_max - old_max)} ps of setup slack in {mode} at SS")
+                                  f"{budget_setup - (new_max - old_max)} ps of setup slack in {mode} at SS")
             if budget_hold is not None and budget_hold + (new_min - old_min) < 0:
-                shortfalls.append(f"{port} -min {new_min} ps leaves the partition "
-                                f"{budget_hold + (new_min - old_min)} ps of hold slack in {mode} at FF")
+                hold_short.append((mode, new_min, budget_hold + (new_min - old_min)))
+
+        # Hold delay added at the port costs setup in every mode that times
+        # the port, so the smallest release of -max among them pays for it
+        released = min(released) if released else Decimal(0)
+        for mode, new_min, hold in hold_short:
+            item = (f"{port} -min {new_min} ps leaves the partition {hold} ps of hold slack "
+                    f"in {mode} at FF, with -max relaxed by {released} ps")
+            if released > HOLD_REPAIR_FACTOR * -hold:
+                repairs.append(item)
+            else:
+                shortfalls.append(item)
         budgets.append(entry)
-    return budgets, shortfalls
+    return budgets, shortfalls, repairs
 
 
 # ----------------------------------------------------------------------------
@@ -317,11 +346,12 @@ def write_sdc(path, source, lines, budgets, mode, flat_dir):
             kept.append(line)
 
     width = max(len(number(value)) for entry in budgets for value in entry[mode][2:])
-    measured = [entry for entry in budgets if entry["latest"] or entry["earliest"]]
-    unmeasured = [entry for entry in budgets if not (entry["latest"] or entry["earliest"])]
+    measured = [entry for entry in budgets if is_measured(entry)]
+    unmeasured = [entry for entry in budgets if not is_measured(entry)]
     block = [
         "# Each port takes the top's worst arrival (inputs) or required time",
-        "# (outputs) over the four instances in the flat run, rounded outward,",
+        "# (outputs) over the four instances in the flat run, rounded outward.",
+        "# -max comes from this mode at SS and -min from both modes at FF,",
         f"# with {SETUP_MARGIN} ps added to -max and {HOLD_MARGIN} ps taken from -min for the top's",
         "# later changes",
         lines[start],
@@ -339,7 +369,7 @@ def write_sdc(path, source, lines, budgets, mode, flat_dir):
     path.write_text("\n".join(text) + "\n")
 
 
-def write_table(path, budgets, shortfalls, flat_dir):
+def write_table(path, budgets, shortfalls, repairs, flat_dir):
     def source(found):
         if found is None:
             return ["-", "-", "-", "-"]
@@ -353,7 +383,7 @@ def write_table(path, budgets, shortfalls, flat_dir):
     for entry in budgets:
         for mode in MODES:
             rows.append([entry["port"], entry["direction"], mode] + [number(value) for value in entry[mode]]
-                        + source(entry["latest"]) + source(entry["earliest"]))
+                        + source(entry["latest"][mode]) + source(entry["earliest"]))
     widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
     text = [f"# Generated by scripts/rebudget.py from the flat tables in {flat_dir}",
             f"# Times in ps, margin {SETUP_MARGIN} ps setup and {HOLD_MARGIN} ps hold"]
@@ -362,6 +392,7 @@ def write_table(path, budgets, shortfalls, flat_dir):
                  else cell.rjust(widths[column]) for column, cell in enumerate(row)]
         text.append("  ".join(cells).rstrip())
     text += [f"# Negative budgeted slack: {shortfall}" for shortfall in shortfalls]
+    text += [f"# Partition hold repair: {repair}" for repair in repairs]
     path.write_text("\n".join(text) + "\n")
 
 
@@ -402,7 +433,7 @@ def write_port_budgets(path, budgets, present, periods, flat_dir, configuration)
         windows = []
         for entry in budgets:
             direction = entry["direction"]
-            if entry["latest"] or entry["earliest"]:
+            if is_measured(entry):
                 _, _, new_max, new_min = entry[mode]
             else:
                 new_min, new_max = entry_ps(binding_entry(present[mode], entry["port"]),
@@ -445,7 +476,7 @@ def write(flat_dir, out_dir, constraints_dir, configuration):
         sources[mode] = (source, lines)
     port_budgets = present_port_budgets(configuration, periods)
 
-    budgets, shortfalls = rebudget(tables, ports, directions, present)
+    budgets, shortfalls, repairs = rebudget(tables, ports, directions, present)
 
     out_dir.mkdir(parents=True, exist_ok=True)
     outputs = []
@@ -456,7 +487,7 @@ def write(flat_dir, out_dir, constraints_dir, configuration):
     outputs.append(out_dir / "vai_partition.budget.toml")
     write_port_budgets(outputs[-1], budgets, port_budgets, periods, flat_dir, configuration)
     outputs.append(out_dir / "rebudget.txt")
-    write_table(outputs[-1], budgets, shortfalls, flat_dir)
+    write_table(outputs[-1], budgets, shortfalls, repairs, flat_dir)
 
     for output in outputs:
         if not output.is_file() or output.stat().st_size == 0:
@@ -464,6 +495,8 @@ def write(flat_dir, out_dir, constraints_dir, configuration):
         print(f"rebudget: wrote {output}")
 
     # Every file is written first, so that the table can be read after a failure
+    for repair in repairs:
+        print(f"rebudget: left to the partition's hold repair: {repair}")
     for shortfall in shortfalls:
         print(f"REBUDGET FAIL: {shortfall}")
     return 1 if shortfalls else 0
