@@ -63,3 +63,70 @@ negative slack::
 
 The partition constraint set is therefore unchanged. The worst flat hold
 paths were not read. The routed top is shown in ``runs/vai_top_final.png``.
+
+2 Second Build
+==============
+
+The top was rebuilt from synthesis on 2026-12-23 with the flow of commit
+``72ae90e``, on the partition views of its rebuild on the same flow, which
+are identical to the signed-off ones. The changes answer the first
+sign-off's misses as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss in the first sign-off
+     - Cause found
+     - Change
+   * - rtl registers, 1,201 of 5,762
+     - Synthesis widened the reciprocal unit's arrays and named packed words
+       after other elements
+     - Arrays mapped before synthesis (``synth_memory_nowiden``)
+   * - V6.S.1-2-3, 20,974 markers
+     - Stacked M2 to M7 vias of the spine rails at a 66 nm cut pitch
+     - The stack takes the 78 nm cut pitch
+   * - VSS drop 15.9%
+     - The spine's outer VSS rails kept one via each, since the partitions'
+       grid halo cut the others
+     - Partition grid halo of half a row
+   * - VDD drop 3.12%
+     - Each partition's current enters its M6 pins at their centres and
+       reaches M8 over long M7 runs
+     - M7 straps at 5.4 um, M8 straps at 6.0 um
+   * - Input slew 456 ps
+     - Input buffers placed by their loads, up to 195 um from their ports
+     - Port buffers fixed under their ports before global placement
+   * - 438 nets on M8
+     - Pin access started the detailed router while the global router's
+       ceiling layer was set
+     - Pin access runs first
+   * - Clock slew 146.5 ps at TT
+     - Tree nets in the spine up to 100 um long
+     - Tree nets limited to 40 um (``clock_max_wire_um``)
+   * - Hold at FF, ECO stop (RSZ-0074)
+     - Rebuffering in the ECO round builds trees from global routes
+     - The top's ECO setup repair sizes only
+   * - Flat hold at partition ports
+     - The top balanced its registers to the partitions' latest register
+       (max_clock_tree_path), 40 to 65 ps after their mean
+     - The views write the mean register arrival, which the top's tree
+       meets
+
+The first global route of this build overflowed twice at two result pins
+that ``place_pin`` had moved one track towards an M7 strap. Pins now keep
+M7's wide-metal spacing from the straps, and global routing then ended with
+no overflow after seven extra iterations. The stage summaries read::
+
+   tree built                   ss  setup WNS    -73.9 TNS    -1808.3   hold WNS   -116.1 TNS   -36137.3 ps
+   repaired                     ss  setup WNS     19.1 TNS        0.0   hold WNS     19.1 TNS        0.0 ps
+   repaired                     ff  setup WNS    265.4 TNS        0.0   hold WNS      6.6 TNS        0.0 ps
+
+Balanced to the partitions' mean arrival, the tree needed 83 hold buffers
+after clock tree synthesis, against 4,373 in the first build. The partition
+registers sit 445.2 ps after the root at SS by their views, and the top's
+registers 441.9 ps on average.
+
+Detailed routing of this build converges more slowly than the first build's:
+2,780 violations remained after the seventh optimization iteration (about
+2.6 hours after the stage started), mostly M2 and M3 shorts and end-of-line
+keep-outs. No signal wire was on M8 or M9 in the router's layer summary.

@@ -1,0 +1,63 @@
+.. ----------------------------------------------------------------------------
+.. rtl_freeze.rst : RTL freeze of both levels
+.. ----------------------------------------------------------------------------
+
+==========
+RTL Freeze
+==========
+
+The RTL of both levels is frozen at commit ``81fe115``, the last commit that
+changed ``rtl/``. The full passes of both levels since then called for no
+RTL change: their misses lie in synthesis, the flow and the sign-off
+configuration, as ``signoff/pending`` gives them. From here on an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
+
+1 Outlines
+==========
+
+The outlines below are fixed with the RTL. Each figure names the run that
+gave it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Value
+     - Run
+   * - Partition outline
+     - 53% utilization after the floorplan stage
+     - 226.368 um by 51.300 um, 52.98% after the floorplan stage
+     - ``scripts/utilization.tcl`` (CI)
+   * - Partition die area
+     - Reported
+     - 11,612.68 um\ :sup:`2` (``die_area_um2``)
+     - Partition sign-off, ``runs/partition_route.rst``, section 4
+   * - Top outline
+     - Two partitions wide and two high, with the channel and spine
+     - 461.592 um by 129.600 um
+     - Top floorplan stage, ``runs/top_place.rst``
+   * - Top die area
+     - Reported
+     - 59,822.32 um\ :sup:`2` (``die_area_um2``)
+     - Top sign-off, ``runs/top_route.rst``
+   * - Channel
+     - At most 10 um
+     - 8.856 um
+     - Top floorplan stage
+   * - Spine cut
+     - Busiest cut at most half the M4 and M6 tracks
+     - Not met: 841 nets against 492 half-tracks at a spine of 27.0 um,
+       which routes globally without overflow; listed in
+       ``signoff/pending``
+     - ``scripts/spine_cuts.tcl``, ``runs/top_place.rst``, section 3
+
+2 State at Freeze
+=================
+
+At the frozen RTL the top-level testbench passes with ``pixel_cycles`` 16 and
+``vertex_cycles`` 32, line and branch coverage is 100% at both levels, and the
+mutant bars are met (top 28 of 30 and 19 of 20, partition 30 of 30 and 19 of
+20), all in the CI sign-off runs. The latency check gives 11 cycles against
+15.
