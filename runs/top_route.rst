@@ -126,7 +126,25 @@ after clock tree synthesis, against 4,373 in the first build. The partition
 registers sit 445.2 ps after the root at SS by their views, and the top's
 registers 441.9 ps on average.
 
-Detailed routing of this build converges more slowly than the first build's:
-2,780 violations remained after the seventh optimization iteration (about
-2.6 hours after the stage started), mostly M2 and M3 shorts and end-of-line
-keep-outs. No signal wire was on M8 or M9 in the router's layer summary.
+Detailed routing of this build converged far more slowly than the first
+build's. After the same number of iterations the router reported::
+
+   first build    19036  4408  3411  1386   852   519   302   200    69    43
+   second build   28848 12482 11170  5158  4047  3409  3070  2780  2451
+
+The violations after the fourth iteration were mostly M2 and M3 shorts, M6
+shorts (361) and end-of-line keep-outs on M2 and M4. No signal wire was on
+M8 or M9 in the router's layer summary. The halved M7 pitch had doubled the
+stacked vias from the spine's rails to M7 (85 on each rail against 43),
+and each stack takes a landing on M3 to M6 in the spine's routing. The run
+was stopped after the ninth iteration (about 3.2 hours into the stage).
+
+3 Third Build
+=============
+
+The third build keeps the M7 straps at 10.8 um in the spine and puts the
+5.4 um pitch over the partitions only, in a macro grid for each column of
+partitions whose straps join M8 there. Its power grid gives 2,064 VDD stacks
+in the spine, half the second build's, with 830 M6 to M7 via arrays and 672
+M7 to M8 via arrays over each half of the partitions (VDD). It was started
+from synthesis with the flow of the commit that adds this section.

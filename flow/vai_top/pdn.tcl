@@ -18,7 +18,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
-  -pitch $strap_m7_pitch -offset $strap_m7_offset -extend_to_boundary
+  -pitch $strap_m7_spine_pitch -offset $strap_m7_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -spacing $strap_m8_spacing \
   -pitch $strap_m8_pitch -offset $strap_m8_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -spacing $strap_m9_spacing \
@@ -32,12 +32,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # Partitions
 # ----------------------------------------------------------------------------
 
-# The M7 straps land on each partition's M6 supply pins. The grid's halo
-# is half a row, because at the placement halo the stacked vias on the
-# spine's outer rails touched it and were left out, which cut the outer
-# VSS rails off the straps.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition \
-  -halo [lrepeat 4 $pdn_macro_halo]
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+# The M7 straps land on each partition's M6 supply pins. Over the
+# partitions they come from a grid for each column of partitions, at half
+# the spine's pitch and in line with the spine's straps, with an offset
+# that counts from the copy's own edge. In
+# the spine, every strap takes a stacked via to each rail, and at the
+# halved pitch those stacks left the detailed router some 2,500 violations
+# after nine iterations. The grid's halo is half a row, because at the
+# placement halo the stacked vias on the spine's outer rails touched it and
+# were left out, which cut the outer VSS rails off the straps.
+foreach {column copies} {west {u_partition_sw u_partition_nw} east {u_partition_se u_partition_ne}} {
+  set edge [ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex $copies 0]] getBBox] xMin]]
+  set offset [expr {fmod($strap_m7_offset - $edge, $strap_m7_pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $strap_m7_pitch}]
+  }
+  define_pdn_grid -name partitions_$column -voltage_domains CORE -macro -instances $copies \
+    -halo [lrepeat 4 $pdn_macro_halo]
+  add_pdn_stripe -grid partitions_$column -layer M7 -width $strap_m7_width \
+    -spacing $strap_m7_spacing -pitch $strap_m7_pitch -offset $offset
+  add_pdn_connect -grid partitions_$column -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+  add_pdn_connect -grid partitions_$column -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+}
 
 pdngen

@@ -133,12 +133,14 @@ set router_ceiling     M8
 
 # M7 pairs cross every partition M6 strap, so each pair is a partition
 # feed. M8 and M9 carry power only. A partition's current enters its M6
-# pins at their centres in the drop analysis, so the M7 straps stand at
-# the partition's own M6 pitch and M8 at half the M9 pitch, which shortens
-# the M7 runs that carry it to M8.
+# pins at their centres in the drop analysis, so the M7 straps over the
+# partitions stand at the partition's own M6 pitch and M8 at half the M9
+# pitch, which shortens the M7 runs that carry it to M8. In the spine the
+# M7 straps keep twice that pitch.
 set strap_m7_width     0.544
 set strap_m7_spacing   0.256
 set strap_m7_pitch     5.4
+set strap_m7_spine_pitch 10.8
 set strap_m7_offset    2.4
 set strap_m8_width     1.6
 set strap_m8_spacing   0.8
