@@ -26,6 +26,26 @@ described in the record and section named in the last column.
      - Record
    * - 2026-12-23
      - vai_top
+     - second build, detailed routing stopped
+     - +19.1 (cts)
+     - 0
+     - +6.6 (FF, cts)
+     - 0
+     - 2,451 after 9 iterations
+     - 461.592 x 129.600 um
+     - top_route.rst, 2
+   * - 2026-12-23
+     - vai_partition
+     - rebuild on the present flow, sign-off
+     - +2.5
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 226.368 x 51.300 um
+     - partition_route.rst, 4
+   * - 2026-12-23
+     - vai_top
      - sign-off, routing-stage database
      - +3.7
      - 0

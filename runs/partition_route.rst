@@ -224,3 +224,14 @@ On the final netlist, ``tests/scan/run.sh vai_partition final`` and
    VT PASS: SLVT 0.58% of cells, limit 35%
 
 The routed partition is shown in ``runs/vai_partition_final.png``.
+
+The partition was rebuilt from its clock tree with the flow of commit
+``72ae90e``, whose routing, clock tree and ECO changes are meant for the top
+and leave the partition's settings as they were. Its routing and ECO
+summaries gave the same figures, its timing views (LEF and Liberty of the
+three corners) are byte for byte those of this build, and the views now
+also hold the mean register clock arrival after the clock pin (147.2 ps
+FF, 226.7 ps SS, 175.5 ps TT). The full sign-off run (``-j 6 --record``)
+ended::
+
+   SIGNOFF PASS vai_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
