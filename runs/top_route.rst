@@ -148,3 +148,13 @@ partitions whose straps join M8 there. Its power grid gives 2,064 VDD stacks
 in the spine, half the second build's, with 830 M6 to M7 via arrays and 672
 M7 to M8 via arrays over each half of the partitions (VDD). It was started
 from synthesis with the flow of the commit that adds this section.
+
+After its clock tree, the third build read::
+
+   repaired                     ss  setup WNS    -16.9 TNS      -81.1   hold WNS      3.0 TNS        0.0 ps
+   repaired                     ff  setup WNS    263.4 TNS        0.0   hold WNS    -10.7 TNS      -10.7 ps
+
+with 267 hold buffers. The one hold miss is a scan path inside the
+reciprocal (shifted_sum to shifted_carry, QN to SI) across 53 ps of clock
+skew; the routing stage repairs hold again. Its global route ended with no
+overflow.
