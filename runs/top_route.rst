@@ -158,3 +158,15 @@ with 267 hold buffers. The one hold miss is a scan path inside the
 reciprocal (shifted_sum to shifted_carry, QN to SI) across 53 ps of clock
 skew; the routing stage repairs hold again. Its global route ended with no
 overflow.
+
+Its detailed routing was still running when this record was written, after
+these iterations::
+
+   first build    19036  4408  3411
+   second build   28848 12482 11170
+   third build    23191  8303  7955
+
+It stands between the first two builds so far. The first build's grid in the
+spine is the same, so what remains against it is the placement: the port
+buffers fixed below their ports and the tree's 40 um net limit. Neither has
+been checked apart.
