@@ -48,6 +48,14 @@ module vai_ingress (
 
   assign ports_open = port_rst_n & pipe_rst_n;
 
+  // A skid register loads on every edge while it is empty and holds while it
+  // is full. It becomes full only on an edge that accepts while the main
+  // register stays occupied, and that edge loads it, so it holds the
+  // accepted word; the ready register keeps the port from accepting while it
+  // is full. Its load enable is then its own valid register, and the
+  // downstream take (through the main register's free term) reaches only the
+  // main register and the valid registers.
+
   // --------------------------------------------------------------------------
   // Primitive port
   // --------------------------------------------------------------------------
@@ -82,7 +90,7 @@ module vai_ingress (
     if (prim_main_free & (prim_skid_valid | prim_accept)) begin
       packet_data <= prim_skid_valid ? prim_skid_data : prim_data;
     end
-    if (prim_accept & ~prim_main_free) begin
+    if (!prim_skid_valid) begin
       prim_skid_data <= prim_data;
     end
   end
@@ -144,7 +152,7 @@ module vai_ingress (
     if (vtx_main_free & (vtx_skid_valid | vtx_accept)) begin
       vtx_main_entry <= vtx_skid_valid ? vtx_skid_entry : vtx_entry;
     end
-    if (vtx_accept & ~vtx_main_free) begin
+    if (!vtx_skid_valid) begin
       vtx_skid_entry <= vtx_entry;
     end
   end
@@ -183,7 +191,7 @@ module vai_ingress (
     if (pix_main_free & (pix_skid_valid | pix_accept)) begin
       pixel_data <= pix_skid_valid ? pix_skid_data : pix_data;
     end
-    if (pix_accept & ~pix_main_free) begin
+    if (!pix_skid_valid) begin
       pix_skid_data <= pix_data;
     end
   end

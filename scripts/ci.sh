@@ -55,7 +55,8 @@ openroad_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench, coverage and mutants of both levels, then latency
+# Function: lock, design, bench, coverage and mutants of both levels, then
+# latency and the ingress skid proof
 # ----------------------------------------------------------------------------
 
 function_lane() {
@@ -64,6 +65,8 @@ function_lane() {
   step top_func 60 signoff run signoff/vai_top.toml \
     --only lock,design,bench,coverage,mutants -j "$jobs" --out $out/top_func
   step latency 20 env LATENCY_BUILD=$out/latency tests/latency/run.sh
+  step formal 20 env FORMAL_BUILD=$out/formal tests/formal/run.sh
+  step formal_broken 20 env FORMAL_BUILD=$out/formal tests/formal/run.sh --broken
 }
 
 # ----------------------------------------------------------------------------
@@ -112,7 +115,7 @@ wait
 # Summary
 # ----------------------------------------------------------------------------
 
-steps="part_func top_func latency part_flow part_check part_util part_vt part_early selftest top_synth top_early"
+steps="part_func top_func latency formal formal_broken part_flow part_check part_util part_vt part_early selftest top_synth top_early"
 passed=0
 failed=0
 echo
@@ -132,7 +135,7 @@ for name in $steps; do
 done
 
 echo
-grep -H -E '^(SIGNOFF |figures:|LATENCY |FIGURE (utilization_pct|slvt_share_pct|latency)|CHECK |SELFTEST |UTILIZATION |VT )' \
+grep -H -E '^(SIGNOFF |figures:|LATENCY |FORMAL |FIGURE (utilization_pct|slvt_share_pct|latency)|CHECK |SELFTEST |UTILIZATION |VT )' \
   $out/*.log 2>/dev/null | sed -E 's|^[^:]*/([a-z_]+)\.log:|  \1: |'
 echo
 echo "ci: $(( $(date +%s) - start )) s"
