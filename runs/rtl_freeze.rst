@@ -61,3 +61,24 @@ At the frozen RTL the top-level testbench passes with ``pixel_cycles`` 16 and
 mutant bars are met (top 28 of 30 and 19 of 20, partition 30 of 30 and 19 of
 20), all in the CI sign-off runs. The latency check gives 11 cycles against
 15.
+
+3 Changes after Freeze
+======================
+
+Each change below names the report that called for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - The commit that adds ``tests/formal``
+     - Each skid register of the ingress unit loads on every edge while it
+       is empty, in place of an edge that accepts while the main register
+       stays occupied. The outputs are unchanged: ``tests/formal/run.sh``
+       proves the unit against the frozen form in CI.
+     - The fifth top build's worst setup path after extraction, -27.6 ps at
+       SS, ran from the primitive-port register through the command unit's
+       take to the vertex skid registers' enable, an 81-load net along the
+       port band (``runs/top_route.rst``, section 6)
