@@ -305,6 +305,20 @@ reported::
    ECO round      678   402   396    91
 
 and had started its first guides-tiles iteration, the mode in which the
-routing stage had spent 94 minutes, when this record was written. The round
-was not finished, so the finish, views and sign-off of the fifth build have
-not been run.
+routing stage had spent 94 minutes, when the machine stopped. Started again
+on the same database, the round repeated the same repair and the same
+counts, and its first guides-tiles iteration then took 79 minutes on one
+core (cpu time 01:22:32, elapsed 01:18:47) for five markers::
+
+   ECO round      678   402   396    91    86
+
+The run was stopped in the next guides-tiles iteration, since at that rate
+the bound of 20 iterations lay some 18 hours away. The routing stage's 81
+markers (42 shorts, 18 end-of-line keep-outs, 13 metal spacings, on M2 to
+M4 around two of the spine's rail stacks) all lie in one window of about
+15 by 12 um at x = 250 to 265 um, y = 60 to 72 um, where the cells fill
+60 to 63% of the area against 45 to 57% along the rest of the spine
+(588 cells, 120 of them hold buffers, 119 of those from the clock tree
+stage's repair). The finish, views
+and sign-off of the fifth build were not run; the sixth build (section 7)
+takes its place.
