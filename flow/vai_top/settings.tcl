@@ -143,10 +143,15 @@ set view_ceiling_layer M9
 # therefore given M8 as well, with no capacity there.
 set router_ceiling     M8
 
-# The detailed router stops after its tenth iteration. At this level an
-# iteration takes 15 to 20 minutes, and a run that has not converged by
-# then still leaves a routed database, its markers and every later stage.
-set route_end_iteration 9
+# The detailed router stops after its sixth iteration (0 to 5). Its
+# iterations over the whole die take 4 to 20 minutes here. Below some 100
+# markers it turns to its guides-tiles mode, whose workers span the merged
+# global-route guides of the marked nets, and at this level one worker
+# over the spine then ran alone for 72 to 94 minutes an iteration. The
+# fifth build reached that mode at its tenth iteration and the sixth at
+# its seventh. The markers left go to the ECO round, and a run that has not
+# converged still leaves a routed database and every later stage.
+set route_end_iteration 5
 
 # ----------------------------------------------------------------------------
 # Power grid
