@@ -147,7 +147,7 @@ set router_ceiling     M8
 # iterations over the whole die take 4 to 20 minutes here. Below some 100
 # markers it turns to its guides-tiles mode, whose workers span the merged
 # global-route guides of the marked nets, and at this level one worker
-# over the spine then ran alone for 72 to 94 minutes an iteration. The
+# then ran alone for 72 to 94 minutes an iteration. The
 # fifth build reached that mode at its tenth iteration and the sixth at
 # its seventh. The markers left go to the ECO round, and a run that has not
 # converged still leaves a routed database and every later stage.
