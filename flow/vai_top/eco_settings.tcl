@@ -9,8 +9,8 @@ set eco_setup_sizing_only 1
 # the markers that routing left, in four iterations (0 to 3) over the whole
 # die. Below some 100 markers the router then turns to its guides-tiles
 # mode, whose workers span the merged global-route guides of the marked
-# nets: at this level one such worker covered the spine and ran alone for
-# 72 to 94 minutes an iteration, for five markers or fewer. The round ends
-# before that mode, and the markers left stand in the sign-off's routing
-# and DRC checks (runs/top_route.rst, section 6).
+# nets. At this level one worker then ran alone for 72 to 94 minutes an
+# iteration, which removed 5 to 13 markers. The round ends before that
+# mode, and the markers left stand in the sign-off's routing and DRC
+# checks (runs/top_route.rst, section 6).
 set eco_route_end_iteration 3
