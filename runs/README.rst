@@ -26,6 +26,17 @@ described in the record and section named in the last column.
      - Record
    * - 2026-12-24
      - vai_top
+     - fifth build, ECO round (router bounded at four iterations), finish,
+       views and ``make signoff``: SIGNOFF FAIL
+     - -26.9 (sign-off)
+     - -227
+     - +4.7 (FF, sign-off)
+     - 0
+     - 91 router markers, all in one spine window
+     - 461.592 x 131.760 um
+     - top_route.rst, 6.1
+   * - 2026-12-24
+     - vai_top
      - fifth build, routing (ECO round unfinished)
      - -27.6 (extracted)
      - -84.5

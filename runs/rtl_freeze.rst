@@ -36,12 +36,16 @@ gave it.
      - Partition sign-off, ``runs/partition_route.rst``, section 4
    * - Top outline
      - Two partitions wide and two high, with the channel and spine
-     - 461.592 um by 129.600 um
-     - Top floorplan stage, ``runs/top_place.rst``
+     - 461.592 um by 129.600 um at freeze; 461.592 um by 131.760 um from
+       the fourth build on, whose port bands at the north and south die
+       edges moved the partitions 1.08 um in
+     - Top floorplan stage, ``runs/top_place.rst``; ``runs/top_route.rst``,
+       section 4
    * - Top die area
      - Reported
-     - 59,822.32 um\ :sup:`2` (``die_area_um2``)
-     - Top sign-off, ``runs/top_route.rst``
+     - 59,822.32 um\ :sup:`2` (``die_area_um2``, first build);
+       60,819.36 um\ :sup:`2` (fifth build)
+     - Top sign-off runs, ``runs/top_route.rst``, sections 1 and 6.1
    * - Channel
      - At most 10 um
      - 8.856 um

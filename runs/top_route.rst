@@ -319,6 +319,181 @@ M4 around two of the spine's rail stacks) all lie in one window of about
 15 by 12 um at x = 250 to 265 um, y = 60 to 72 um, where the cells fill
 60 to 63% of the area against 45 to 57% along the rest of the spine
 (588 cells, 120 of them hold buffers, 119 of those from the clock tree
-stage's repair). The finish, views
-and sign-off of the fifth build were not run; the sixth build (section 7)
-takes its place.
+stage's repair).
+
+The router's guides-tiles mode starts below some 100 markers, and each of
+its workers spans the merged global-route guides of the nets in a marker,
+so one worker ran alone for the whole iteration. The round's router was
+therefore bounded at four iterations (0 to 3), its whole-die passes, and
+the round was run again from the routed database::
+
+   routed                   ss  setup WNS    -27.6 TNS      -84.5   hold WNS      7.3 TNS        0.0 ps
+   routed                   ff  setup WNS    201.4 TNS        0.0   hold WNS     -2.4 TNS       -2.4 ps
+   router violations              81
+   changed                        55 cells      112 nets
+   after round              ss  setup WNS    -26.9 TNS     -227.1   hold WNS      9.5 TNS        0.0 ps
+   after round              ff  setup WNS    227.5 TNS        0.0   hold WNS      4.7 TNS        0.0 ps
+   router violations              91
+   antenna violations              0
+
+The round took 2,163 s, the finish 113 s and the three views 27, 24 and
+27 s. The round's sizing had reached +5.3 ps on the routing stage's
+parasitics, but after its own extraction the same ingress path read
+-26.9 ps: the routing stage's SPEF has no parasitics for two nets of a
+clock gate that the routing stage's repair cloned
+(``clonenet_1_u_command/_1991_`` and the pins of
+``clone_1_u_command/_3841_``, STA-1650 and STA-1648 on reading it back),
+whose names hold a ``/`` that the SPEF writer did not escape.
+
+6.1 Sign-off of the fifth build
+-------------------------------
+
+``SIGNOFF_ARGS=--record RELEASE_JOBS=8 make signoff`` then ran on this
+database (both levels up to date, so it went straight to the release
+script). The partition passed again (SIGNOFF PASS, 442 s, the same
+figures as in the partition record). The top's run took 1,327 s and
+read::
+
+   FAIL  routing      4 of 22 items passed
+   FAIL  ir           1 of 3 items passed
+           fail drop/VSS: 2.4673 % (at most 2.25), 17.3 mV at u_partition_sw (185.616, 29.253)
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 21 shorts: VDD to net3004 to net3511 to net3779, ...
+   FAIL  slack        29 of 34 items passed
+           fail setup/func/SS: -0.026901 ns (at least 0), u_ingress/packet_data[1]_reg/QN to
+           u_ingress/vtx_skid_entry[45]_reg/D; 28 of 13133 endpoints miss, by 0.2271 ns in all
+   FAIL  clocks       9 of 12 items passed
+           fail port_skew/func/SS/clk: 0.060785 ns (at most 0.05), u_ingress/pixel_data[69]_reg/CLK
+           at 0.5303, mean 0.4695; 6 of 1027 port registers over
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 13 pins over; worst u_dispatch/_1988_/Y 0.4066 ns (at most 0.32)
+   FAIL  drc          3 of 9 items passed
+           fail rule/M4.AUX.3, M4.S.1, M4.S.2, M6.AUX.3: 16 markers, all at x = 251 to 263 um
+   OPEN  equiv        5 of 6 items passed
+   OPEN  rtl          4 of 6 items passed
+   figures: synth_cells=27729 die_area_um2=60819 core_area_um2=60819 cell_area_um2=5085.3
+   wire_length_um=3.3217e+05 power_mw=233.41 period_ns=1 setup_slack_ns=-0.026901
+   hold_slack_ns=0.004741 timed_endpoints=26872
+   SIGNOFF FAIL vai_top (not signed off): 20 passed; failed: routing, ir, drc, lvs, slack, clocks;
+   open: equiv, rtl, electrical
+
+Compared with the first build's sign-off (section 1), hold passes at every
+corner and mode, and so do the grid and the deck's V6 and M8 rules (the via
+pitch of 0.078 um, and detailed routing held to M7), the top layer, the
+clock slew, structure, power (233.41 mW) and VDD drop. Every routing, LVS
+and DRC marker lies in the spine window above, at x = 247 to 263 um, y = 60
+to 73 um. The VSS drop is worst inside the south-west partition. The
+electrical slew misses are long nets after routing: the flow repairs slew
+only at placement. The rtl check's register item went from 1,201 differing
+registers to 33 undecided ones: the RTL's
+``u_barycentric.u_mul.s1_sum[7:0]`` have no partner, since synthesis removed
+bits 7:0 of ``s1_sum`` and ``s1_carry``, and the netlist's ``u_ingress``
+``packet_data`` and ``prim_skid_data`` bits 31:18 have none in the RTL. The
+two 'tool:' rows (equiv:macros, rtl:macros) were run again and fail on the
+same 16 partition scan inputs, so they stay. Every miss stands in
+``signoff/pending`` with its figure and cause.
+
+The project's own checks in the same release run passed on the final
+databases: floorplan, scan and layers at both levels, SLVT 0.54% of the
+top's 34,542 cells, the scan shift through all 16 top chains (longest
+1,374 cycles) with the broken chain caught, the four-state run (5 control
+outputs known after 32 reset cycles), the partition's utilization
+(52.98%) and the latency (11 cycles).
+
+Flat timing on the two levels' final netlists (the release script's
+``scripts/flat_timing.sh final``) read::
+
+   func ss: flat worst setup -26.9 ps, hold 9.5 ps
+   func ff: flat worst setup 272.4 ps, hold 2.1 ps
+   shift ss: flat worst setup 4581.8 ps, hold 29.9 ps
+   shift ff: flat worst setup 4772.4 ps, hold 6.5 ps
+   FLAT FAIL: negative flat slack on internal paths in func/ss, tables in build/flat_timing/final
+
+Its one miss is the top's own ingress path above. No partition port slack
+is negative in any mode or corner, and hold, which failed flat on the first
+build down to -47.8 ps, holds everywhere. The top's port paths, not judged,
+read -9.2 ps setup at SS against the flat mean arrival.
+
+The rebudget from these tables (``scripts/flat_timing.sh final rebudget``)
+wrote a new partition constraint set and timed it again in all four
+instances::
+
+   rebudget: left to the partition's hold repair: result_data -min -50 ps leaves the
+   partition -8.2 ps of hold slack in func at FF, with -max relaxed by 444 ps
+   rebudget: miss func ss u_partition_ne/result_data hold: flat 17.3 ps below budget 50.1 ps
+   ...
+   REBUDGET FAIL: 11 flat port slacks below their budget, tables in build/flat_timing/final/rebudget
+
+The eleven misses are hold budgets at the partition outputs (result_data,
+result_valid, setup_done and setup_done_slot, in func and shift at SS)
+whose new -min values ask for more hold than the flat run gives. The
+partition's constraint set is therefore unchanged; the table and the set
+it wrote are kept in ``runs/rebudget`` (generated by
+``scripts/rebudget.py``), and the set before it is
+``constraints/vai_partition_*.sdc``.
+
+``make handoff`` then gathered both levels' GDS, abstract, Liberty for each
+corner, netlist, SPEF and SDC (11 files a level, HANDOFF PASS). ``make
+signoff`` itself ended with exit 2, since the top's sign-off and flat
+timing failed. The routed top is shown in ``runs/vai_top_final.png``.
+
+7 Sixth Build
+=============
+
+The sixth build was started from synthesis on 2026-12-24 in a build folder
+of its own, on the same partition views, with one RTL change after freeze
+(``runs/rtl_freeze.rst``, section 3): each skid register of the ingress
+unit loads on every edge while it is empty, so that the command unit's
+take no longer reaches the enable of the vertex skid registers, the fifth
+build's worst path. ``tests/formal/run.sh`` proves the unit's outputs equal
+to the frozen form (sby, abc pdr, about 10 s), and the top's bench,
+coverage and mutants passed with it (``signoff run --only
+lock,design,bench,coverage,mutants``: 15 of 15 bench items, the same three
+survivors).
+
+A probe on each build's tree database (``cts.odb``, placement parasitics,
+SS) gave the worst setup slack into each group of ingress registers::
+
+   registers            fifth build   sixth build
+   vtx_skid_entry           +36.0        +211.4
+   write_* (main)           +44.7         +36.5
+   packet_data              +41.8         +41.4
+   prim_skid_data          +113.6        +220.6
+   pix_skid_data           +152.9        +244.5
+   pixel_data              +115.3         +54.7
+
+The stage summaries read::
+
+   global route             ss  setup WNS    -19.9 (placement)
+   tree built               ss  setup WNS    -17.6 TNS      -60.2   hold WNS   -148.4 TNS   -48282.8 ps
+   repaired                 ss  setup WNS     34.4 TNS        0.0   hold WNS     24.0 TNS        0.0 ps
+   repaired                 ff  setup WNS    268.1 TNS        0.0   hold WNS      7.1 TNS        0.0 ps
+   tree                     ss  mean clock arrival    455.6 ps
+   global route             ss  setup WNS    -24.9 TNS     -105.8   hold WNS     18.9 TNS        0.0 ps
+   repaired                 ss  setup WNS     22.7 TNS        0.0   hold WNS     19.6 TNS        0.0 ps
+   repaired                 ff  setup WNS    230.1 TNS        0.0   hold WNS      6.6 TNS        0.0 ps
+   extracted                ss  setup WNS    -23.1 TNS      -70.6   hold WNS     21.7 TNS        0.0 ps
+   extracted                ff  setup WNS    233.9 TNS        0.0   hold WNS     -1.0 TNS       -1.0 ps
+   router violations             103
+
+The routing stage's repair at global route resized 89 cells and added 90
+hold buffers, against 138 and 614 in the fifth build. Its first detailed
+route reached 79 markers after six iterations and turned to the
+guides-tiles mode in its seventh, so it was stopped and the stage was
+bounded at six iterations (0 to 5). That setting lies in the level's
+settings file, which every stage reads, so the build ran again from
+synthesis: the netlist was byte-identical and the tree's figures the same
+to the last digit, while the router's counts differed slightly between
+the two runs (2,550 and 2,527 markers after its second iteration), with
+the same inputs and eight threads::
+
+   sixth build    15399  2527  1759   326   194   103
+
+The stage took 3,695 s. The 103 markers (41 end-of-line keep-outs, 25 metal
+spacings, 21 shorts, 10 end-of-line spacings, 6 cut spacings) lie in two
+spine windows, at x = 200 to 220 um and x = 250 to 260 um, both at y = 70 to
+80 um (one at y = 60 to 70 um). After extraction the worst setup path runs
+from ``u_barycentric/head[0]_reg`` through a chain of six placement buffers
+(fanouts up to 41) and an AOI21x1 that drives a 30.5 fF wire at 379 ps slew
+into ``u_dispatch/weight_data_west[44]_reg``, with the barycentric register
+clocked 84 ps after the dispatch register (-23.1 ps).
