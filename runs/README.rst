@@ -26,6 +26,17 @@ described in the record and section named in the last column.
      - Record
    * - 2026-12-24
      - vai_top
+     - sixth build (ingress RTL change), routing bounded at six
+       iterations, ECO round, finish, views, sign-off: SIGNOFF FAIL
+     - +6.5 (sign-off)
+     - 0
+     - +4.8 (FF, sign-off)
+     - 0
+     - 535 router markers (84 in the sign-off's routing check)
+     - 461.592 x 131.760 um
+     - top_route.rst, 7.1
+   * - 2026-12-24
+     - vai_top
      - fifth build, ECO round (router bounded at four iterations), finish,
        views and ``make signoff``: SIGNOFF FAIL
      - -26.9 (sign-off)

@@ -15,15 +15,15 @@ vai_partition,timed_endpoints,17454
 vai_partition,wire_length_um,162268
 vai_top,bench_pixel_cycles,16
 vai_top,bench_vertex_cycles,32
-vai_top,cell_area_um2,5085.33
+vai_top,cell_area_um2,4970.76
 vai_top,core_area_um2,60819.4
 vai_top,die_area_um2,60819.4
 vai_top,excepted_endpoints,0
 vai_top,exceptions,2
-vai_top,hold_slack_ns,0.004741
+vai_top,hold_slack_ns,0.004775
 vai_top,period_ns,1
-vai_top,power_mw,233.407
-vai_top,setup_slack_ns,-0.026901
-vai_top,synth_cells,27729
-vai_top,timed_endpoints,26872
-vai_top,wire_length_um,332166
+vai_top,power_mw,233.436
+vai_top,setup_slack_ns,0.006508
+vai_top,synth_cells,26903
+vai_top,timed_endpoints,26874
+vai_top,wire_length_um,338006
