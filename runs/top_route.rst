@@ -556,8 +556,9 @@ skew is 41.6 ps at SS against 50 ps, and VDD drops 2.085%. The slack and
 clocks checks failed only on the fifth build's rows in ``signoff/pending``,
 which this build no longer needs. The levels check failed because the
 partition's sign-off report predates the ingress RTL change, although that
-file is not part of the partition; the partition's sign-off was run again
-on the present RTL. The routing, DRC and LVS misses are the ECO round's
+file is not part of the partition. The partition's sign-off, run again on
+the present RTL after this run, ended SIGNOFF PASS (28 passed), so the
+next top run reads a report that is newer than the RTL. The routing, DRC and LVS misses are the ECO round's
 router markers, now at x = 218 to 251 um. The slew misses (131 pins at SS)
 grew from the fifth build's 13, led by the enables of two clock gates that
 ``repair_timing`` cloned in ``u_command``, and two drivers exceed their
@@ -568,5 +569,5 @@ The project's own checks on the sixth build's final database passed:
 floorplan, scan and layers; SLVT 0.28% of 33,195 cells; the scan shift
 through the 16 top chains (longest 1,374 cycles) with the broken chain
 caught; and the four-state run (5 control outputs known after 32 reset
-cycles). Flat timing and the rebudget were not run on the sixth build. The routed top is shown in
-``runs/vai_top_final.png``.
+cycles). Flat timing and the rebudget were not run on the sixth build. The
+routed top is shown in ``runs/vai_top_final.png``.
