@@ -77,7 +77,7 @@ Each change below names the report that called for it.
    * - Commit
      - Change
      - Reason
-   * - The commit that adds ``tests/formal``
+   * - ``0b48831``
      - Each skid register of the ingress unit loads on every edge while it
        is empty, in place of an edge that accepts while the main register
        stays occupied. The outputs are unchanged: ``tests/formal/run.sh``
