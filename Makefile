@@ -39,11 +39,11 @@ PLACE_FROM   := $(if $(call hook,place),pdn,global_place)
 
 PLACE_IN     := $(COMMON) $(PLACE_SCRIPT) flow/layout_image.py $(SDC) $(BUILD)/$(PLACE_FROM).odb
 STITCH_IN    := $(COMMON) flow/stitch.tcl $(BUILD)/place.odb
-CTS_IN       := $(COMMON) flow/cts.tcl $(SDC) $(BUILD)/stitch.odb
+CTS_IN       := $(COMMON) flow/cts.tcl $(call hook,cts) $(SDC) $(BUILD)/stitch.odb
 ROUTE_IN     := $(COMMON) flow/route.tcl $(SDC) $(BUILD)/cts.odb
 FINISH_IN    := $(COMMON) flow/finish.tcl $(wildcard flow/gds/*) $(BUILD)/eco.odb
 VIEWS_IN     := $(COMMON) flow/views.tcl $(SDC) $(BUILD)/final.odb
-ECO_IN       := $(COMMON) flow/eco.tcl $(call hook,eco_settings) $(SDC) $(BUILD)/route.odb
+ECO_IN       := $(COMMON) flow/eco.tcl $(call hook,eco_settings) $(call hook,eco) $(SDC) $(BUILD)/route.odb
 
 # A stage reruns when the hash of its inputs changes, never on dates alone:
 # the hash file is rewritten only when its content differs
@@ -111,6 +111,9 @@ $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 # Yosys runs synthesis, OpenROAD every later stage
 TOOL_synth   := yosys -c
 SCRIPT_place := $(PLACE_SCRIPT)
+# A level's own cts.tcl runs the common stage and then its own steps
+SCRIPT_cts   := $(or $(call hook,cts),flow/cts.tcl)
+SCRIPT_eco   := $(or $(call hook,eco),flow/eco.tcl)
 
 $(STAMPS)/%.done: $(STAMPS)/%.hash
 	@mkdir -p $(LOGS) $(BUILD)/reports

@@ -44,6 +44,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after synthesis; functional mode holds scan_en low"
 
+# Registers that synthesis removed
+[[retimed]]
+registers = ["u_barycentric.u_mul.s1_sum"]
+reason    = "synthesis removes bits 7:0 of the multiplier's first-stage sum and carry words: the carry word's low bits are constant zero, so the sum's low bits reach only product bits below those that the rounding reads; the rtl check's outputs item proves every output equal to the RTL"
+
 # Lock-up latches between each top scan segment and its partition chain
 [[allow]]
 what   = "latch"

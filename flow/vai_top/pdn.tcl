@@ -57,6 +57,32 @@ foreach {column copies} {west {u_partition_sw u_partition_nw} east {u_partition_
     -halo [lrepeat 4 $pdn_macro_halo]
   add_pdn_stripe -grid partitions_$column -layer M7 -width $strap_m7_width \
     -spacing $strap_m7_spacing -pitch $strap_m7_pitch -offset $offset
+
+  # The drop analysis feeds each partition's current into its M6 pins at
+  # their centres, midway along the partition. In the east copies a pair
+  # stands 0.4 um either side of that centre; in the west copies the
+  # nearest pair was 2.0 to 2.8 um away, and that M6 run gave the SW copy
+  # its 17.3 mV VSS drop against 14.8 mV in the SE copy (sixth build,
+  # runs/top_route.rst, section 8). Such a column gets a pair of its own
+  # that straddles the centre as in the east copies. The VSS strap's
+  # centre line stands at the offset, its VDD partner one width and
+  # spacing on.
+  set box [[[ord::get_db_block] findInst [lindex $copies 0]] getBBox]
+  set centre [expr {($edge + [ord::dbu_to_microns [$box xMax]]) / 2}]
+  set pair_step [expr {$strap_m7_width + $strap_m7_spacing}]
+  set phase [expr {fmod($centre - $edge - $offset, $strap_m7_pitch)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $strap_m7_pitch}]
+  }
+  set distance [expr {min(abs($phase - $pair_step / 2), abs($phase - $strap_m7_pitch - $pair_step / 2))}]
+  if {$distance <= $strap_m7_centre_tolerance} {
+    puts "pdn: $column partitions' M6 centre at [format %.3f $centre] um lies [format %.3f $distance] um from the middle of a pair"
+  } else {
+    set centre_offset [format %.3f [expr {$centre - $edge - $pair_step / 2}]]
+    puts "pdn: $column partitions' M6 centre at [format %.3f $centre] um, [format %.3f $distance] um from the middle of a pair; centre pair at offset $centre_offset"
+    add_pdn_stripe -grid partitions_$column -layer M7 -width $strap_m7_width \
+      -spacing $strap_m7_spacing -pitch [expr {2 * ($centre - $edge)}] -offset $centre_offset
+  }
   add_pdn_connect -grid partitions_$column -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
   add_pdn_connect -grid partitions_$column -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 }

@@ -69,12 +69,17 @@ set channel_max        10.0
 #   cells  placed top cells at spine_util over the strip's width, plus a
 #          halo at each edge
 #   cut    the busiest north-south cut at half of the M4 and M6 tracks
-# The cut figure is set for a 27.0 um spine. At 16.74 um the placed
-# busiest cut carried 2,523 nets against 305 half-tracks and global
-# routing overflowed across the middle of the strip.
+# The cut figure is the placed busiest cut of the sixth build, 905 nets at
+# x 215.6 um (scripts/spine_cuts.tcl), with 4% for a new placement. At
+# 16.74 um the busiest cut carried 2,523 nets against 305 half-tracks and
+# global routing overflowed across the middle of the strip. At 27.0 um it
+# carried 905 against 492: global routing passed, but the detailed router
+# left 103 markers at the strap stacks of the cuts from x 200 to 260 um,
+# where the cuts carried 170% of their half-tracks, and its later
+# iterations did not clear them (runs/top_route.rst, section 8).
 set spine_util         0.60
 set spine_cell_area    4700.0
-set spine_cut_nets     490
+set spine_cut_nets     940
 set row_height         0.270
 set m4_pitch           0.048
 set m6_pitch           0.064
@@ -143,6 +148,16 @@ set view_ceiling_layer M9
 # therefore given M8 as well, with no capacity there.
 set router_ceiling     M8
 
+# Global-route capacity reductions, as in the partition, so that global
+# routes leave the detailed router room at pins and strap stacks. The top
+# ran without any through its sixth build (GRT-0022 "Global adjustment:
+# 0%"), which let global routes fill a gcell's every track.
+set route_adjustments  {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15}
+
+# Slew and capacitance repair after the tree aims this many percent below
+# the limits, for the detailed router's detours (cts.tcl of this level)
+set design_repair_margin_pct 20
+
 # The detailed router stops after its sixth iteration (0 to 5). Its
 # iterations over the whole die take 4 to 20 minutes here. Below some 100
 # markers it turns to its guides-tiles mode, whose workers span the merged
@@ -177,6 +192,9 @@ set strap_m9_spacing   0.8
 set strap_m9_pitch     12.5
 set strap_m9_offset    4.0
 set pdn_macro_halo     0.27
+# A partition whose M6 pin centre lies further than this from the middle of
+# an M7 pair gets a pair of its own there (pdn.tcl)
+set strap_m7_centre_tolerance 0.5
 
 # Via arrays spaced for the V6 and V8 rules
 set cut_pitch_m6_m7    0.078
