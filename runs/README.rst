@@ -26,6 +26,18 @@ described in the record and section named in the last column.
      - Record
    * - 2026-12-24
      - vai_top
+     - seventh build (spine 51.84 um from the measured cut, layer
+       adjustments, west centre straps, design-rule repair after the tree,
+       Vt swaps in the ECO stage), sign-off: SIGNOFF OPEN (equiv, rtl)
+     - +48.6 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 461.592 x 156.600 um
+     - top_route.rst, 9.1
+   * - 2026-12-24
+     - vai_top
      - sixth build (ingress RTL change), routing bounded at six
        iterations, ECO round, finish, views, sign-off: SIGNOFF FAIL
      - +6.5 (sign-off)

@@ -38,24 +38,28 @@ gave it.
      - Two partitions wide and two high, with the channel and spine
      - 461.592 um by 129.600 um at freeze; 461.592 um by 131.760 um from
        the fourth build on, whose port bands at the north and south die
-       edges moved the partitions 1.08 um in
+       edges moved the partitions 1.08 um in; 461.592 um by 156.600 um
+       from the seventh build on, whose spine of 51.84 um is set from the
+       measured busiest cut (a floorplan change, with the RTL unchanged)
      - Top floorplan stage, ``runs/top_place.rst``; ``runs/top_route.rst``,
-       section 4
+       sections 4 and 9
    * - Top die area
      - Reported
      - 59,822.32 um\ :sup:`2` (``die_area_um2``, first build);
-       60,819.36 um\ :sup:`2` (fifth build)
-     - Top sign-off runs, ``runs/top_route.rst``, sections 1 and 6.1
+       60,819.36 um\ :sup:`2` (fifth build); 72,285.31 um\ :sup:`2`
+       (seventh build)
+     - Top sign-off runs, ``runs/top_route.rst``, sections 1, 6.1 and 9.1
    * - Channel
      - At most 10 um
      - 8.856 um
      - Top floorplan stage
    * - Spine cut
      - Busiest cut at most half the M4 and M6 tracks
-     - Not met: 841 nets against 492 half-tracks at a spine of 27.0 um,
-       which routes globally without overflow; listed in
-       ``signoff/pending``
-     - ``scripts/spine_cuts.tcl``, ``runs/top_place.rst``, section 3
+     - Not met: 841 nets against 492 half-tracks at a spine of 27.0 um at
+       freeze; 967 against 945 (102%) at 51.84 um in the seventh build,
+       which routes without a router marker; listed in ``signoff/pending``
+     - ``scripts/spine_cuts.tcl``, ``runs/top_place.rst``, section 3;
+       ``runs/top_route.rst``, section 9
 
 2 State at Freeze
 =================
