@@ -789,5 +789,6 @@ written by hand once after a run whose database was complete but whose
 parent session ended on a Tcl error (``return`` at the top level of the
 hook), and the ECO stage's hash written by hand once more after a
 comment of ``flow/vai_top/eco.tcl`` was corrected; every stage was run by
-make, and each stage's input hash was recomputed against main. The routed top is shown in
-``runs/vai_top_final.png``.
+make, and each stage's input hash was recomputed against main.
+``make handoff`` then ended HANDOFF PASS, with 11 files for each level in
+``build/handoff``. The routed top is shown in ``runs/vai_top_final.png``.
