@@ -40,9 +40,9 @@ report = "build/signoff_runs/release_vai_partition/report.json"
 
 # Scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_partition_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
-reason = "scan chains are stitched after synthesis; functional mode holds scan_en low"
+reason = "scan chains are stitched after synthesis; functional mode holds scan_en low. Each partition scan input is driven in the RTL by a top scan input and after stitching by the lock-up latch at the end of a top segment, so it differs between the netlists by design. It is held at 0 in both, since with scan_en low it is not read: the partition's own equiv and rtl checks hold only its scan_en and prove its outputs, registers and macro inputs equal with its scan inputs free, and the top's check proves each partition scan_en pin equal to the top's scan_en. The stitched wiring is tested by tests/scan/run.sh vai_top final, which shifts through every chain and lock-up latch"
 
 # Registers that synthesis removed
 [[retimed]]
