@@ -26,6 +26,17 @@ described in the record and section named in the last column.
      - Record
    * - 2026-12-24
      - vai_top
+     - seventh build, sign-off with the partition scan inputs held at 0 in
+       the functional comparison: SIGNOFF PASS
+     - +48.6 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - sign-off DRC passed
+     - 461.592 x 156.600 um
+     - top_route.rst, 9.2
+   * - 2026-12-24
+     - vai_top
      - seventh build (spine 51.84 um from the measured cut, layer
        adjustments, west centre straps, design-rule repair after the tree,
        Vt swaps in the ECO stage), sign-off: SIGNOFF OPEN (equiv, rtl)

@@ -792,3 +792,45 @@ comment of ``flow/vai_top/eco.tcl`` was corrected; every stage was run by
 make, and each stage's input hash was recomputed against main.
 ``make handoff`` then ended HANDOFF PASS, with 11 files for each level in
 ``build/handoff``. The routed top is shown in ``runs/vai_top_final.png``.
+
+9.2 Sign-off of the seventh build with the partition scan inputs held
+---------------------------------------------------------------------
+
+The two open checks rested on the 16 partition scan inputs, which the RTL
+drives from top scan inputs and the stitched netlist from the lock-up
+latches at the ends of the top segments. ``[[inserted]]`` takes no
+instance pin under ``ports``, but its ``hold`` takes ``INSTANCE/PIN``. A
+copy of the configuration with ``hold = { scan_en = 0,
+"u_partition_*/scan_in*" = 0 }`` (``signoff run --only equiv,rtl``, 117 s)
+passed both checks. The hold is sound for the functional comparison: the
+partition's own equiv and rtl checks hold only its ``scan_en`` and prove
+its outputs, registers and macro inputs equal with its scan inputs free,
+so a partition scan input is not read while ``scan_en`` is low, and the
+top's equiv check proves each partition's ``scan_en`` pin equal to the
+top's ``scan_en``. The stitched wiring itself rests on the scan shift
+simulation (``tests/scan/run.sh vai_top final``), as before.
+
+With that entry in ``signoff/vai_top.toml`` and the three rows that it
+answers taken out of ``signoff/pending``, ``signoff run
+signoff/vai_top.toml -j 6 --record`` on the same seventh-build database
+(``build/signoff_runs/release_vai_top``, 2,113 s, 2,103 s of it in DRC)
+read::
+
+   PASS  equiv        6 of 6 items passed, 31 s
+           note: compared only with scan_en = 0, u_partition_*/scan_in* = 0
+   PASS  rtl          7 of 7 items passed, 667 s
+           note: compared only with scan_en = 0, u_partition_*/scan_in* = 0
+           note: not a full proof: 20 of 19393 compare points rest on 20000
+           random cycles (u_collect.tag_entry[103], u_collect.tag_entry[130],
+           u_collect.tag_entry[157] and 17 more)
+   PASS  drc          3 of 3 items passed, 2103 s
+           note: the deck ran on 151 of the die's 752 windows; --seed draws others
+   figures: synth_cells=26903 die_area_um2=72285 cell_area_um2=4821.8
+   power_mw=232.05 period_ns=1 setup_slack_ns=0.048637 hold_slack_ns=0.005134
+   SIGNOFF PASS vai_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other figure equals section 9.1's. The rtl check proved 5,965 of
+5,985 registers' next states and all 292 outputs and 1,312 macro inputs;
+the other 20 registers (the three named are ``u_collect.tag_entry`` bits)
+rest on its random item, 0 differences in 64 runs of 20,000 cycles, and
+are not proved.
