@@ -26,6 +26,18 @@ described in the record and section named in the last column.
      - Record
    * - 2026-12-24
      - vai_top
+     - eighth build (spine 55.62 um from the seventh build's placed cut),
+       ``make signoff``: SIGNOFF PASS at both levels, 13 of 13 release
+       steps
+     - +54.1 (sign-off)
+     - 0
+     - +5.3 (FF, sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 461.592 x 160.380 um
+     - top_route.rst, 10
+   * - 2026-12-24
+     - vai_top
      - seventh build, sign-off with the partition scan inputs held at 0 in
        the functional comparison: SIGNOFF PASS
      - +48.6 (sign-off)

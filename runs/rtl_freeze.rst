@@ -39,16 +39,18 @@ gave it.
      - 461.592 um by 129.600 um at freeze; 461.592 um by 131.760 um from
        the fourth build on, whose port bands at the north and south die
        edges moved the partitions 1.08 um in; 461.592 um by 156.600 um
-       from the seventh build on, whose spine of 51.84 um is set from the
-       measured busiest cut (a floorplan change, with the RTL unchanged)
+       in the seventh build, whose spine of 51.84 um is set from the
+       measured busiest cut (a floorplan change, with the RTL unchanged);
+       461.592 um by 160.380 um from the eighth build on (spine 55.62 um)
      - Top floorplan stage, ``runs/top_place.rst``; ``runs/top_route.rst``,
-       sections 4 and 9
+       sections 4, 9 and 10
    * - Top die area
      - Reported
      - 59,822.32 um\ :sup:`2` (``die_area_um2``, first build);
        60,819.36 um\ :sup:`2` (fifth build); 72,285.31 um\ :sup:`2`
-       (seventh build)
-     - Top sign-off runs, ``runs/top_route.rst``, sections 1, 6.1 and 9.1
+       (seventh build); 74,030.12 um\ :sup:`2` (eighth build)
+     - Top sign-off runs, ``runs/top_route.rst``, sections 1, 6.1, 9.1
+       and 10
    * - Channel
      - At most 10 um
      - 8.856 um
@@ -56,10 +58,12 @@ gave it.
    * - Spine cut
      - Busiest cut at most half the M4 and M6 tracks
      - Not met: 841 nets against 492 half-tracks at a spine of 27.0 um at
-       freeze; 967 against 945 (102%) at 51.84 um in the seventh build,
-       which routes without a router marker; listed in ``signoff/pending``
+       freeze; 967 against 945 (102%) at 51.84 um in the seventh build;
+       962 against 1,014 (95%) at placement and 1,075 (106%) on the final
+       database at 55.62 um in the eighth build, which routes without a
+       router marker; listed in ``signoff/pending``
      - ``scripts/spine_cuts.tcl``, ``runs/top_place.rst``, section 3;
-       ``runs/top_route.rst``, section 9
+       ``runs/top_route.rst``, sections 9 and 10
 
 2 State at Freeze
 =================
