@@ -69,11 +69,14 @@ set channel_max        10.0
 #   cells  placed top cells at spine_util over the strip's width, plus a
 #          halo at each edge
 #   cut    the busiest north-south cut at half of the M4 and M6 tracks
-# The cut figure is the placed busiest cut of the seventh build, 967 nets
-# at x 218.4 um (scripts/spine_cuts.tcl), with 4% for a new placement. The
-# sixth build's 905 nets at x 215.6 um plus 4% (940) gave a spine of
-# 51.84 um, which the seventh build's placement then crossed with 967 nets
-# against 945 half-tracks (runs/top_route.rst, section 9). At
+# The cut figure is the busiest cut of the eighth build's final database,
+# 1,075 nets at x 215.9 um (scripts/spine_cuts.tcl), with 4% for a new
+# build. It is taken after routing, since the clock tree, the hold
+# buffers and the scan stitching add about 110 nets to that cut after
+# placement: the eighth build's placement (spine 55.62 um, from the
+# seventh build's placed 967 nets plus 4%) crossed it with 962 nets, 95%
+# of its 1,014 half-tracks, and its final database with 1,075, 106%
+# (runs/top_route.rst, section 10). At
 # 16.74 um the busiest cut carried 2,523 nets against 305 half-tracks and
 # global routing overflowed across the middle of the strip. At 27.0 um it
 # carried 905 against 492: global routing passed, but the detailed router
@@ -82,7 +85,7 @@ set channel_max        10.0
 # iterations did not clear them (runs/top_route.rst, section 8).
 set spine_util         0.60
 set spine_cell_area    4700.0
-set spine_cut_nets     1006
+set spine_cut_nets     1118
 set row_height         0.270
 set m4_pitch           0.048
 set m6_pitch           0.064
