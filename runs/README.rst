@@ -26,6 +26,17 @@ described in the record and section named in the last column.
      - Record
    * - 2026-12-24
      - vai_top
+     - ninth build (spine 61.56 um from the eighth build's routed cut),
+       top rebuilt by make, release steps and sign-off: SIGNOFF PASS
+     - +60.2 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 461.592 x 166.320 um
+     - top_route.rst, 11
+   * - 2026-12-24
+     - vai_top
      - eighth build (spine 55.62 um from the seventh build's placed cut),
        ``make signoff``: SIGNOFF PASS at both levels, 13 of 13 release
        steps

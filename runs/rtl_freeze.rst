@@ -41,16 +41,18 @@ gave it.
        edges moved the partitions 1.08 um in; 461.592 um by 156.600 um
        in the seventh build, whose spine of 51.84 um is set from the
        measured busiest cut (a floorplan change, with the RTL unchanged);
-       461.592 um by 160.380 um from the eighth build on (spine 55.62 um)
+       461.592 um by 160.380 um in the eighth build (spine 55.62 um);
+       461.592 um by 166.320 um from the ninth build on (spine 61.56 um)
      - Top floorplan stage, ``runs/top_place.rst``; ``runs/top_route.rst``,
        sections 4, 9 and 10
    * - Top die area
      - Reported
      - 59,822.32 um\ :sup:`2` (``die_area_um2``, first build);
        60,819.36 um\ :sup:`2` (fifth build); 72,285.31 um\ :sup:`2`
-       (seventh build); 74,030.12 um\ :sup:`2` (eighth build)
-     - Top sign-off runs, ``runs/top_route.rst``, sections 1, 6.1, 9.1
-       and 10
+       (seventh build); 74,030.12 um\ :sup:`2` (eighth build);
+       76,771.98 um\ :sup:`2` (ninth build)
+     - Top sign-off runs, ``runs/top_route.rst``, sections 1, 6.1, 9.1,
+       10 and 11
    * - Channel
      - At most 10 um
      - 8.856 um
@@ -60,10 +62,10 @@ gave it.
      - Not met: 841 nets against 492 half-tracks at a spine of 27.0 um at
        freeze; 967 against 945 (102%) at 51.84 um in the seventh build;
        962 against 1,014 (95%) at placement and 1,075 (106%) on the final
-       database at 55.62 um in the eighth build, which routes without a
-       router marker; listed in ``signoff/pending``
+       database at 55.62 um in the eighth build; met in the ninth build,
+       1,079 against 1,122 (96%) on its final database at 61.56 um
      - ``scripts/spine_cuts.tcl``, ``runs/top_place.rst``, section 3;
-       ``runs/top_route.rst``, sections 9 and 10
+       ``runs/top_route.rst``, sections 9, 10 and 11
 
 2 State at Freeze
 =================
