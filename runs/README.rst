@@ -24,6 +24,17 @@ described in the record and section named in the last column.
      - DRC
      - Area
      - Record
+   * - 2026-12-25
+     - both
+     - rebudget of the partition constraints from the ninth build's flat
+       tables, bounds over SS and FF: REBUDGET PASS in all four instances
+     - +48.0 (flat, func SS)
+     - 0
+     - +6.9 (flat, func FF)
+     - \-
+     - \-
+     - \-
+     - top_route.rst, 11.1
    * - 2026-12-24
      - vai_top
      - ninth build (spine 61.56 um from the eighth build's routed cut),

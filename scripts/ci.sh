@@ -67,6 +67,7 @@ function_lane() {
   step latency 20 env LATENCY_BUILD=$out/latency tests/latency/run.sh
   step formal 20 env FORMAL_BUILD=$out/formal tests/formal/run.sh
   step formal_broken 20 env FORMAL_BUILD=$out/formal tests/formal/run.sh --broken
+  step rebudget 5 env REBUDGET_BUILD=$out/rebudget tests/rebudget/run.sh
 }
 
 # ----------------------------------------------------------------------------
@@ -115,7 +116,7 @@ wait
 # Summary
 # ----------------------------------------------------------------------------
 
-steps="part_func top_func latency formal formal_broken part_flow part_check part_util part_vt part_early selftest top_synth top_early"
+steps="part_func top_func latency formal formal_broken rebudget part_flow part_check part_util part_vt part_early selftest top_synth top_early"
 passed=0
 failed=0
 echo

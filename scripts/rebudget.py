@@ -226,31 +226,38 @@ def binding_entry(present, port):
 # ----------------------------------------------------------------------------
 
 def external_times(tables, present, port):
-    """Worst top-side time at a port: latest for setup in each mode, earliest for hold."""
+    """Worst top-side time at a port: latest for setup in each mode, earliest for hold.
+
+    One constraint set serves the partition at SS and at FF, so each bound
+    is the worst over both corners: a corner's top-side delay does not scale
+    with the partition's own (the flat run's hold at SS lay up to 22 ps
+    below a -min taken from FF alone)."""
     latest = {}
     earliest = None
     for mode in MODES:
         # A top path from a top port starts at that mode's input delay, so
         # the latest time holds only for the period it was timed at
         latest[mode] = None
-        rows, _ = tables[(mode, "ss")]
-        for instance in INSTANCES:
-            _, budget_setup, flat_setup, _, _ = rows[(instance, port)]
-            if budget_setup is None or flat_setup is None:
-                continue
-            time = present[mode][(port, "max")] + budget_setup - flat_setup
-            if latest[mode] is None or time > latest[mode][0]:
-                latest[mode] = (time, flat_setup, instance, f"{mode}_ss")
+        for corner in CORNERS:
+            rows, _ = tables[(mode, corner)]
+            for instance in INSTANCES:
+                _, budget_setup, flat_setup, _, _ = rows[(instance, port)]
+                if budget_setup is None or flat_setup is None:
+                    continue
+                time = present[mode][(port, "max")] + budget_setup - flat_setup
+                if latest[mode] is None or time > latest[mode][0]:
+                    latest[mode] = (time, flat_setup, instance, f"{mode}_{corner}")
 
         # Hold does not depend on the period, so both modes bound -min
-        rows, _ = tables[(mode, "ff")]
-        for instance in INSTANCES:
-            _, _, _, budget_hold, flat_hold = rows[(instance, port)]
-            if budget_hold is None or flat_hold is None:
-                continue
-            time = present[mode][(port, "min")] + flat_hold - budget_hold
-            if earliest is None or time < earliest[0]:
-                earliest = (time, flat_hold, instance, f"{mode}_ff")
+        for corner in CORNERS:
+            rows, _ = tables[(mode, corner)]
+            for instance in INSTANCES:
+                _, _, _, budget_hold, flat_hold = rows[(instance, port)]
+                if budget_hold is None or flat_hold is None:
+                    continue
+                time = present[mode][(port, "min")] + flat_hold - budget_hold
+                if earliest is None or time < earliest[0]:
+                    earliest = (time, flat_hold, instance, f"{mode}_{corner}")
     return latest, earliest
 
 
@@ -276,25 +283,29 @@ def rebudget(tables, ports, directions, present):
             new_min = old_min if earliest is None else Decimal(math.floor(earliest[0]) - HOLD_MARGIN)
             entry[mode] = (old_max, old_min, new_max, new_min)
 
-            # The partition's own share under the new budget, from its slack alone
-            ss_rows, _ = tables[(mode, "ss")]
-            ff_rows, _ = tables[(mode, "ff")]
-            budget_setup = ss_rows[(INSTANCES[0], port)][1]
-            budget_hold = ff_rows[(INSTANCES[0], port)][3]
-            if budget_setup is not None:
+            # The partition's own share under the new budget, from its slack
+            # alone, at each corner
+            timed = False
+            for corner in CORNERS:
+                rows, _ = tables[(mode, corner)]
+                budget_setup = rows[(INSTANCES[0], port)][1]
+                budget_hold = rows[(INSTANCES[0], port)][3]
+                timed = timed or budget_setup is not None
+                if budget_setup is not None and budget_setup - (new_max - old_max) < 0:
+                    shortfalls.append(f"{port} -max {new_max} ps leaves the partition "
+                                      f"{budget_setup - (new_max - old_max)} ps of setup slack "
+                                      f"in {mode} at {corner.upper()}")
+                if budget_hold is not None and budget_hold + (new_min - old_min) < 0:
+                    hold_short.append((mode, corner, new_min, budget_hold + (new_min - old_min)))
+            if timed:
                 released.append(old_max - new_max)
-            if budget_setup is not None and budget_setup - (new_max - old_max) < 0:
-                shortfalls.append(f"{port} -max {new_max} ps leaves the partition "
-                                  f"{budget_setup - (new_max - old_max)} ps of setup slack in {mode} at SS")
-            if budget_hold is not None and budget_hold + (new_min - old_min) < 0:
-                hold_short.append((mode, new_min, budget_hold + (new_min - old_min)))
 
         # Hold delay added at the port costs setup in every mode that times
         # the port, so the smallest release of -max among them pays for it
         released = min(released) if released else Decimal(0)
-        for mode, new_min, hold in hold_short:
+        for mode, corner, new_min, hold in hold_short:
             item = (f"{port} -min {new_min} ps leaves the partition {hold} ps of hold slack "
-                    f"in {mode} at FF, with -max relaxed by {released} ps")
+                    f"in {mode} at {corner.upper()}, with -max relaxed by {released} ps")
             if released > HOLD_REPAIR_FACTOR * -hold:
                 repairs.append(item)
             else:
@@ -351,7 +362,7 @@ def write_sdc(path, source, lines, budgets, mode, flat_dir):
     block = [
         "# Each port takes the top's worst arrival (inputs) or required time",
         "# (outputs) over the four instances in the flat run, rounded outward.",
-        "# -max comes from this mode at SS and -min from both modes at FF,",
+        "# -max comes from this mode and -min from both modes, each at SS and FF,",
         f"# with {SETUP_MARGIN} ps added to -max and {HOLD_MARGIN} ps taken from -min for the top's",
         "# later changes",
         lines[start],
