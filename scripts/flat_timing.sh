@@ -93,4 +93,10 @@ fi
 
 sessions "$out"
 [ -z "$failed" ] || fail "negative flat slack on internal paths in$failed, tables in $out"
+
+# The final run also holds every partition port of the four instances to
+# the constraint set's budget
+if [ "$stage" = final ]; then
+  python3 scripts/rebudget.py check "$out" || fail "flat port slack below the partition budget, tables in $out"
+fi
 echo "FLAT PASS: no negative flat slack on internal paths in either mode at SS and FF, tables in $out"

@@ -451,13 +451,12 @@ def write_port_budgets(path, budgets, present, periods, flat_dir, configuration)
                                             direction, unit, periods[mode])
             windows.append((entry["port"], direction, new_min, new_max))
 
-        # The '*' entry must pass every port, and each port's own entry tightens it
-        loosest = {}
+        # Ports without an entry of their own keep the present '*' window
+        every_window = {}
         for direction in ("input", "output"):
-            group = [(low, high) for _, side, low, high in windows if side == direction]
-            if group:
-                loosest[direction] = (from_ps(max(low for low, _ in group), mode),
-                                      from_ps(min(high for _, high in group), mode))
+            key = f"{direction}_{unit}"
+            if key in every:
+                every_window[direction] = tuple(Decimal(value) for value in every[key])
         label = f"Mode {mode}"
         if unit == "pct":
             label += f", in percent of the {number(periods[mode] / 1000)} ns period"
@@ -468,7 +467,7 @@ def write_port_budgets(path, budgets, present, periods, flat_dir, configuration)
 
         # Sign-off binds a port to the first entry that matches it, so a
         # '*' entry ahead of the named ones would hide them
-        text += ["", "# Every port"] + port_entry(["*"], mode, loosest, unit, every)
+        text += ["", "# Every other port"] + port_entry(["*"], mode, every_window, unit, every)
     path.write_text("\n".join(text) + "\n")
 
 
@@ -537,7 +536,7 @@ def check(flat_dir):
     if misses:
         print(f"REBUDGET FAIL: {len(misses)} flat port slacks below their budget, tables in {flat_dir}")
     else:
-        print(f"REBUDGET PASS: every flat port slack meets the new budget in all four instances, "
+        print(f"REBUDGET PASS: every flat port slack meets its budget in all four instances, "
               f"func and shift at SS and FF, tables in {flat_dir}")
 
     # Meeting the budget is no pass while the flat path itself fails

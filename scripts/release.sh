@@ -71,7 +71,7 @@ for status in "$out"/*.status; do
   fi
 done
 echo
-grep -H -E '^(SIGNOFF |CHECK |LATENCY |SCAN |XPROP |FLAT |UTILIZATION |VT )' "$out"/*.log 2>/dev/null \
+grep -H -E '^(SIGNOFF |CHECK |LATENCY |SCAN |XPROP |FLAT |REBUDGET |UTILIZATION |VT )' "$out"/*.log 2>/dev/null \
   | sed -E 's|^[^:]*/([a-z_]+)\.log:|  \1: |'
 echo "release: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -2,7 +2,7 @@
 # vai_partition.toml : sign-off configuration of the attribute partition
 # ============================================================================
 
-include = "signoff/vai_partition.limits.toml"
+include = ["signoff/vai_partition.limits.toml", "signoff/vai_partition.budget.toml"]
 design  = "designs/vai_partition.json"
 
 [files]
@@ -42,22 +42,3 @@ plusargs = ["+seed=1", "+seed=2 +gaps=30"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after synthesis; functional mode holds scan_en low"
-
-# Boundary budget of the partition's first constraint set: the top takes
-# 650 ps of each 1000 ps boundary path and the partition 350 ps, and shift
-# mode scales the same share to its 10 ns period
-[[timing.port]]
-name      = ["*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.65]
-output_ns = [0.0, 0.65]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5.0
-
-[[timing.port]]
-name       = ["*"]
-modes      = ["shift"]
-input_pct  = [0.0, 65.0]
-output_pct = [0.0, 65.0]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 5.0

@@ -13,10 +13,15 @@ import re
 import shutil
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 PROJECT_DIR = Path(__file__).resolve().parent.parent.parent
 REBUDGET = PROJECT_DIR / "scripts" / "rebudget.py"
+
+# The first constraint set and its port budgets, which the expected figures
+# below count from
+FIRST_SET = ["runs/rebudget/before", "runs/rebudget/before/vai_partition.budget.toml"]
 INSTANCES = ("u_partition_sw", "u_partition_nw", "u_partition_se", "u_partition_ne")
 MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
@@ -175,6 +180,13 @@ def main(out):
     folder = out / "write_corners"
     changes = [(mode, "ss", instance, "wr_credit", 4, 140.0) for mode in MODES for instance in INSTANCES]
     changes += [(mode, "ss", "u_partition_se", "wr_credit", 4, 110.0) for mode in MODES]
+
+    # scan_in's hold leaves room for a -min of 140 ps, and rst_n's setup
+    # asks for a -max of 70 ps, so no single window fits every input
+    changes += [(mode, corner, instance, "scan_in", 4, BUDGET[corner][1] + 150.0)
+                for mode in MODES for corner in CORNERS for instance in INSTANCES]
+    changes += [(mode, corner, instance, "rst_n", 2, FLAT[corner][0] + 400.0 + (SHIFT_SETUP if mode == "shift" else 0))
+                for mode in MODES for corner in CORNERS for instance in INSTANCES]
     write_tables(folder, tables(changes))
     written = out / "write_corners_out"
 
@@ -190,12 +202,22 @@ def main(out):
         found = sdc_max(written / "vai_partition_func.sdc", "wr_credit")
         if found != 470:
             raise AssertionError(f"wr_credit -max {found} ps, expected 470")
+        # Every port's window, and the '*' window that binds the rest, is a
+        # [min, max] pair
+        with (written / "vai_partition.budget.toml").open("rb") as file:
+            entries = tomllib.load(file)["timing"]["port"]
+        for entry in entries:
+            for key in ("input_ns", "output_ns", "input_pct", "output_pct"):
+                if key in entry and entry[key][0] > entry[key][1]:
+                    raise AssertionError(f"timing.port {entry['name']} {entry['modes']} {key} = {entry[key]}")
+        if not any(entry["name"] == ["*"] for entry in entries):
+            raise AssertionError("the port budgets have no '*' entry")
         table = (written / "rebudget.txt").read_text()
         if not re.search(r"^wr_credit\s+output\s+func\s.*u_partition_se\s+func_ss\s*$", table, re.MULTILINE):
             raise AssertionError("rebudget.txt does not name u_partition_se at func_ss for wr_credit's hold")
 
-    case("write takes -min from the SS table where SS binds", 0, r"^rebudget: wrote .*rebudget\.txt",
-         ["write", str(folder), str(written)], corners_bound)
+    case("write takes -min from the SS table where SS binds, in valid port windows", 0, r"^rebudget: wrote .*rebudget\.txt",
+         ["write", str(folder), str(written)] + FIRST_SET, corners_bound)
 
     # write: a -max that leaves the partition negative setup slack fails
     folder = out / "write_short"
@@ -204,7 +226,7 @@ def main(out):
     write_tables(folder, tables(changes))
     case("write fails where the new -max leaves the partition negative setup slack", 1,
          r"^REBUDGET FAIL: wr_valid -max \d+ ps leaves the partition -\d+(\.\d+)? ps of setup slack in func at SS",
-         ["write", str(folder), str(out / "write_short_out")])
+         ["write", str(folder), str(out / "write_short_out")] + FIRST_SET)
 
     failed = results.count("FAIL")
     if failed or not results:
