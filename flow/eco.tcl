@@ -80,15 +80,39 @@ proc worst_hold {} {
 set repair_setup [expr {[worst -max] < 0}]
 set repair_hold  [expr {[worst_hold] < $eco_hold_margin_ps}]
 
+# Inputs that reach logic with no buffer between
+# The stitched scan inputs of a block have no port buffer from placement,
+# since the RTL leaves them open there, and only a hold buffer stood in
+# for one. Each such port gets a buffer in the round.
+proc bare_input_ports {} {
+  set block [ord::get_db_block]
+  set bare {}
+  foreach port [all_inputs -no_clocks] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare $bterm
+        break
+      }
+    }
+  }
+  return $bare
+}
+set bare_inputs [bare_input_ports]
+
 # Violations that the router left are routed again in the round
 set handle [open $reports/route_drc.rpt]
 set route_violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 puts $summary [format "%-24s %8d" "router violations" $route_violations]
+puts $summary [format "%-24s %8d" "unbuffered inputs" [llength $bare_inputs]]
 
 # A database that meets its targets passes unchanged, with the route
 # stage's parasitics as the final ones
-if {!$repair_setup && !$repair_hold && $route_violations == 0} {
+if {!$repair_setup && !$repair_hold && $route_violations == 0 && [llength $bare_inputs] == 0} {
   puts "eco: targets met, database unchanged"
   puts $summary "no repair: targets met"
   close $summary
@@ -162,6 +186,39 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Port buffers
+# Each buffer takes every load of its port's net and starts at the pin,
+# moved into the core, for legalization to place
+set core   [$block getCoreArea]
+set master [[ord::get_db] findMaster $port_buffer]
+foreach bterm $bare_inputs {
+  set net    [$bterm getNet]
+  set name   [string map {\[ _ \] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master port_buffer_$name]
+  set output [odb::dbNet_create $block port_buffered_$name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+
+  set box [$bterm getBBox]
+  set width  [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: [$bterm getName] buffered by [$buffer getName]"
+}
+if {[llength $bare_inputs]} {
+  set repair_setup [expr {[worst -max] < 0}]
+  set repair_hold  [expr {[worst_hold] < $eco_hold_margin_ps}]
+}
 
 # A level can keep setup repair to sizing and Vt swaps. Rebuffering builds
 # its trees from global routes, and on the routed top it stopped at a
