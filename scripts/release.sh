@@ -39,11 +39,16 @@ openroad_step() {
 }
 
 # Sign-off runs
-for level in vai_partition vai_top; do
+# The top's run reads the partition's report, and the project's own checks
+# below run beside the top's run
+signoff_step() {
   # shellcheck disable=SC2086
-  step "signoff_$level" 240 signoff run "signoff/$level.toml" -j "$jobs" \
-    --out "build/signoff_runs/release_$level" ${SIGNOFF_ARGS:-}
-done
+  step "signoff_$1" 240 signoff run "signoff/$1.toml" -j "$jobs" \
+    --out "build/signoff_runs/release_$1" ${SIGNOFF_ARGS:-}
+}
+signoff_step vai_partition
+signoff_step vai_top &
+top_signoff=$!
 
 # Targets that the sign-off command does not measure
 for level in vai_partition vai_top; do
@@ -55,6 +60,7 @@ done
 openroad_step utilization scripts/utilization.tcl LEVEL=vai_partition
 step latency 20 env LATENCY_BUILD=$out/latency tests/latency/run.sh
 step flat_timing 60 scripts/flat_timing.sh final
+wait $top_signoff
 
 # Summary
 passed=0
