@@ -197,10 +197,15 @@ foreach bterm $bare_inputs {
   set name   [string map {\[ _ \] ""} [$bterm getName]]
   set buffer [odb::dbInst_create $block $master port_buffer_$name]
   set output [odb::dbNet_create $block port_buffered_$name]
+  # A kept clock sink (a scan flop on scan_en) is released for the move
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $output
+      $inst setDoNotTouch $kept
     }
   }
   [$buffer findITerm A] connect $net
