@@ -351,10 +351,15 @@ typical-only macros. Uncertainty is 30 ps for setup and 10 ps for hold. The
 top's port budgets are 400 ps on the rasterizer ports and 500 ps on the result
 port and its credit input, counted from the mean clock arrival at the port
 registers. One partition constraint set serves all four instances. Its first
-budget gives the top 650 ps of each boundary path and the partition 350 ps. It
-is rebudgeted once from flat timing with extracted parasitics across both
+budget gave the top 650 ps of each boundary path and the partition 350 ps. It
+was rebudgeted once from flat timing with extracted parasitics across both
 levels, and both versions are kept with the table of budgeted against flat
-slack at every partition port.
+slack at every partition port. In the rebudgeted set each port's -max is the
+top's latest arrival (inputs) or required time (outputs) over the four
+instances at SS and FF plus 20 ps, and its -min the top's earliest time minus
+10 ps, so that later changes at the top keep the partition's budget. The
+partition is built and signed off with that set, and the final flat run
+holds every partition port of every instance to it.
 
 8 Verification
 ==============

@@ -37,4 +37,32 @@ for level in vai_partition vai_top; do
   (cd "$out/$level" && sha256sum -- * > SHA256SUMS)
   echo "handoff: $level, $(($(wc -l < "$out/$level/SHA256SUMS"))) files in $out/$level"
 done
+# Partition constraint set before and after its rebudget, the rebudget's
+# table and the final flat run's tables
+mkdir -p "$out/budget"
+files="runs/rebudget/before/vai_partition_func.sdc runs/rebudget/before/vai_partition_shift.sdc"
+files="$files runs/rebudget/before/vai_partition.budget.toml runs/rebudget/rebudget.txt"
+for file in $files; do
+  if [ ! -s "$file" ]; then
+    echo "HANDOFF FAIL: $file is missing or empty"
+    exit 1
+  fi
+done
+cp runs/rebudget/before/vai_partition_func.sdc "$out/budget/before_vai_partition_func.sdc"
+cp runs/rebudget/before/vai_partition_shift.sdc "$out/budget/before_vai_partition_shift.sdc"
+cp runs/rebudget/before/vai_partition.budget.toml "$out/budget/before_vai_partition.budget.toml"
+cp runs/rebudget/rebudget.txt "$out/budget/rebudget.txt"
+cp signoff/vai_partition.budget.toml "$out/budget/vai_partition.budget.toml"
+for mode in func shift; do
+  for corner in ss ff; do
+    file=build/flat_timing/final/flat_${mode}_$corner.txt
+    if [ ! -s "$file" ]; then
+      echo "HANDOFF FAIL: $file is missing or empty, run scripts/flat_timing.sh final"
+      exit 1
+    fi
+    cp "$file" "$out/budget/"
+  done
+done
+(cd "$out/budget" && sha256sum -- * > SHA256SUMS)
+echo "handoff: budget, $(($(wc -l < "$out/budget/SHA256SUMS"))) files in $out/budget"
 echo "HANDOFF PASS: $out"
