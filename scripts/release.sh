@@ -5,6 +5,9 @@
 #
 # Usage: scripts/release.sh   (make signoff, after both levels are built)
 #        SIGNOFF_ARGS="--record" adds the run to runs/signoff.csv
+#        RELEASE_SIGNOFF="vai_top" leaves out the partition's sign-off, for
+#        a partition whose run in build/signoff_runs/release_vai_partition
+#        was made on the same build
 
 set -u
 cd "$(dirname "$0")/.."
@@ -46,9 +49,14 @@ signoff_step() {
   step "signoff_$1" 240 signoff run "signoff/$1.toml" -j "$jobs" \
     --out "build/signoff_runs/release_$1" ${SIGNOFF_ARGS:-}
 }
-signoff_step vai_partition
-signoff_step vai_top &
-top_signoff=$!
+levels=${RELEASE_SIGNOFF:-vai_partition vai_top}
+case " $levels " in
+  *" vai_partition "*) signoff_step vai_partition ;;
+esac
+top_signoff=
+case " $levels " in
+  *" vai_top "*) signoff_step vai_top & top_signoff=$! ;;
+esac
 
 # Targets that the sign-off command does not measure
 for level in vai_partition vai_top; do
@@ -60,7 +68,9 @@ done
 openroad_step utilization scripts/utilization.tcl LEVEL=vai_partition
 step latency 20 env LATENCY_BUILD=$out/latency tests/latency/run.sh
 step flat_timing 60 scripts/flat_timing.sh final
-wait $top_signoff
+if [ -n "$top_signoff" ]; then
+  wait "$top_signoff"
+fi
 
 # Summary
 passed=0
