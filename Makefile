@@ -23,7 +23,10 @@ OPENROAD := openroad -no_init -exit
 COMMON := flow/setup.tcl flow/checks.tcl flow/reports.tcl flow/$(LEVEL)/settings.tcl
 SDC    := $(wildcard constraints/$(LEVEL)_*.sdc)
 BLOCKS_vai_top := vai_partition
+# The partition views and GDS that the top reads in every timing and
+# streaming stage
 BLOCKS := $(foreach block,$(BLOCKS_$(LEVEL)),$(wildcard build/$(block)/views/*))
+BLOCK_GDS := $(foreach block,$(BLOCKS_$(LEVEL)),$(wildcard build/$(block)/final.gds))
 hook    = $(wildcard flow/$(LEVEL)/$(1).tcl)
 
 LEVEL_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))')
@@ -31,19 +34,19 @@ SYNTH_IN     := flow/setup.tcl flow/$(LEVEL)/settings.tcl flow/synth.tcl flow/ab
                 designs/$(LEVEL).json $(call hook,synth_post) $(LEVEL_RTL)
 FLOORPLAN_IN := $(COMMON) flow/floorplan.tcl flow/scan.tcl $(call hook,floorplan) $(SDC) $(BLOCKS) $(BUILD)/synth.v
 PDN_IN       := $(COMMON) flow/pdn.tcl $(call hook,pdn) $(BUILD)/floorplan.odb
-GLOBAL_IN    := $(COMMON) flow/global_place.tcl $(SDC) $(BUILD)/pdn.odb
+GLOBAL_IN    := $(COMMON) flow/global_place.tcl $(SDC) $(BLOCKS) $(BUILD)/pdn.odb
 # A level's own place.tcl, where there is one, replaces both placement
 # stages and starts from the power grid
 PLACE_SCRIPT := $(or $(call hook,place),flow/place.tcl)
 PLACE_FROM   := $(if $(call hook,place),pdn,global_place)
 
-PLACE_IN     := $(COMMON) $(PLACE_SCRIPT) flow/layout_image.py $(SDC) $(BUILD)/$(PLACE_FROM).odb
+PLACE_IN     := $(COMMON) $(PLACE_SCRIPT) flow/layout_image.py $(SDC) $(BLOCKS) $(BUILD)/$(PLACE_FROM).odb
 STITCH_IN    := $(COMMON) flow/stitch.tcl $(BUILD)/place.odb
-CTS_IN       := $(COMMON) flow/cts.tcl $(call hook,cts) $(SDC) $(BUILD)/stitch.odb
-ROUTE_IN     := $(COMMON) flow/route.tcl $(SDC) $(BUILD)/cts.odb
-FINISH_IN    := $(COMMON) flow/finish.tcl $(wildcard flow/gds/*) $(BUILD)/eco.odb
-VIEWS_IN     := $(COMMON) flow/views.tcl $(SDC) $(BUILD)/final.odb
-ECO_IN       := $(COMMON) flow/eco.tcl $(call hook,eco_settings) $(call hook,eco) $(SDC) $(BUILD)/route.odb
+CTS_IN       := $(COMMON) flow/cts.tcl $(call hook,cts) $(SDC) $(BLOCKS) $(BUILD)/stitch.odb
+ROUTE_IN     := $(COMMON) flow/route.tcl $(SDC) $(BLOCKS) $(BUILD)/cts.odb
+FINISH_IN    := $(COMMON) flow/finish.tcl $(wildcard flow/gds/*) $(BLOCKS) $(BLOCK_GDS) $(BUILD)/eco.odb
+VIEWS_IN     := $(COMMON) flow/views.tcl $(SDC) $(BLOCKS) $(BUILD)/final.odb
+ECO_IN       := $(COMMON) flow/eco.tcl $(call hook,eco_settings) $(call hook,eco) $(SDC) $(BLOCKS) $(BUILD)/route.odb
 
 # A stage reruns when the hash of its inputs changes, never on dates alone:
 # the hash file is rewritten only when its content differs
