@@ -25,6 +25,40 @@ described in the record and section named in the last column.
      - Area
      - Record
    * - 2026-12-25
+     - vai_top
+     - tenth build on the rebudgeted partition set, sign-off: SIGNOFF
+       PASS; flat timing passes with no negative slack, 10 partition
+       ports below their budget
+     - +59.0 (sign-off)
+     - 0
+     - +8.7 (FF, sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 461.592 x 166.320 um
+     - top_route.rst, 12
+   * - 2026-12-25
+     - vai_partition
+     - fourth build on the rebudgeted set, port buffers on the scan
+       inputs in the ECO round, sign-off: SIGNOFF PASS
+     - +45.5 (sign-off)
+     - 0
+     - +7.6 (FF, sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 226.368 x 51.300 um
+     - partition_route.rst, 6
+   * - 2026-12-25
+     - both
+     - ninth build from an empty build folder, ``make signoff``: 13 of 13
+       release steps, every sign-off figure as before
+     - +60.2 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 461.592 x 166.320 um
+     - top_route.rst, 11.2
+   * - 2026-12-25
      - both
      - rebudget of the partition constraints from the ninth build's flat
        tables, bounds over SS and FF: REBUDGET PASS in all four instances

@@ -260,3 +260,79 @@ control. The project's own checks on the final database passed::
    VT PASS: SLVT 0.58% of cells, limit 35%
    SCAN PASS: vai_partition final, 4 chains shift, and the broken chain 0 is caught
    XPROP PASS: 4 control outputs known after 32 reset cycles
+
+6 Fourth Build: the Rebudgeted Constraint Set
+=============================================
+
+On 2026-12-25 the partition was rebuilt from synthesis into an empty build
+folder with the rebudgeted constraint set (``runs/top_route.rst``, section
+11.1), by ``make signoff`` on a fresh clone. The set relaxes every port's
+-max by 100 to 500 ps and asks for more hold at the four outputs whose top
+side is short.
+
+The first sign-off run on it failed one check::
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1], scan_in[2], scan_in[3]
+
+The RTL leaves the scan inputs open, so placement gave them no port
+buffer, and the stitched chains joined each port straight to its first
+scan flop. Under the first set, whose -min of 0 ps asked for hold buffers
+on those paths, a hold buffer had stood in for the port buffer. Under the
+new set (-min 481 ps on ``scan_in``) none was needed. The ECO round now
+puts a port buffer on every input that reaches logic with none
+(``flow/eco.tcl``), which here are the four scan inputs and ``scan_en``;
+it first stopped on ODB-0370, since ``scan_en`` reaches scan flops that the
+round keeps as clock sinks, and such a flop is now released for the
+reconnection. The round then read::
+
+   routed                   ss  setup WNS     44.7 TNS        0.0   hold WNS     22.3 TNS        0.0 ps
+   routed                   ff  setup WNS    328.3 TNS        0.0   hold WNS      7.3 TNS        0.0 ps
+   unbuffered inputs               5
+   changed                        10 cells       20 nets
+   after round              ss  setup WNS     45.5 TNS        0.0   hold WNS     21.1 TNS        0.0 ps
+   after round              ff  setup WNS    315.2 TNS        0.0   hold WNS      7.6 TNS        0.0 ps
+   router violations               0
+
+The full sign-off run (``signoff run signoff/vai_partition.toml -j 6
+--record``, output ``build/signoff_runs/release_vai_partition``) ended::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   figures: ... power_mw=54.425 period_ns=1 setup_slack_ns=0.045526 hold_slack_ns=0.007598
+   SIGNOFF PASS vai_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The following table compares the third build, under the first set, with
+this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third build
+     - Fourth build
+   * - Setup slack, SS
+     - +2.5 ps (``wr_data[117]`` to its port register)
+     - +45.5 ps (``u_pixel_sequencer/lane_i[10]`` to a lane product)
+   * - Hold slack, FF
+     - +8.7 ps
+     - +7.6 ps
+   * - Output hold, FF
+     - not read
+     - +21.6 ps (``setup_done_slot[1]``)
+   * - Power (TT)
+     - 54.517 mW
+     - 54.425 mW
+   * - Static drop, VDD and VSS
+     - 0.548% and 0.704%
+     - 0.522% and 0.693%
+   * - Port skew, SS
+     - 12.3 ps
+     - 13.0 ps
+   * - Clock pin slew, TT
+     - 52.3 ps
+     - 52.5 ps
+
+Mutants: 30 of 30 caught, and 20 of 20 in control. The lock check had
+nothing to compare in the clone's location.
