@@ -25,7 +25,7 @@ SDC    := $(wildcard constraints/$(LEVEL)_*.sdc)
 BLOCKS_vai_top := vai_partition
 # The partition views and GDS that the top reads in every timing and
 # streaming stage
-BLOCKS := $(foreach block,$(BLOCKS_$(LEVEL)),$(wildcard build/$(block)/views/*))
+BLOCKS := $(foreach block,$(BLOCKS_$(LEVEL)),$(wildcard build/$(block)/views/* build/$(block)/budget/*))
 BLOCK_GDS := $(foreach block,$(BLOCKS_$(LEVEL)),$(wildcard build/$(block)/final.gds))
 hook    = $(wildcard flow/$(LEVEL)/$(1).tcl)
 
@@ -46,6 +46,12 @@ CTS_IN       := $(COMMON) flow/cts.tcl $(call hook,cts) $(SDC) $(BLOCKS) $(BUILD
 ROUTE_IN     := $(COMMON) flow/route.tcl $(SDC) $(BLOCKS) $(BUILD)/cts.odb
 FINISH_IN    := $(COMMON) flow/finish.tcl $(wildcard flow/gds/*) $(BLOCKS) $(BLOCK_GDS) $(BUILD)/eco.odb
 VIEWS_IN     := $(COMMON) flow/views.tcl $(SDC) $(BLOCKS) $(BUILD)/final.odb
+# A block's port slack under its own constraint set, and the views that
+# hold the level above to it (scripts/budget_views.py)
+BUDGET_IN    := flow/setup.tcl scripts/flat_timing.tcl scripts/budget_views.py $(SDC) $(BUILD)/final.v \
+                $(BUILD)/$(LEVEL)_ss.spef $(BUILD)/$(LEVEL)_ff.spef \
+                $(foreach file,SS.lib FF.lib TT.lib SS.clock FF.clock TT.clock,$(BUILD)/views/$(LEVEL)_$(file)) \
+                $(BUILD)/views/$(LEVEL).lef
 ECO_IN       := $(COMMON) flow/eco.tcl $(call hook,eco_settings) $(call hook,eco) $(SDC) $(BLOCKS) $(BUILD)/route.odb
 
 # A stage reruns when the hash of its inputs changes, never on dates alone:
@@ -60,7 +66,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: all synth floorplan pdn global_place place stitch cts route finish views eco ci ci-flow \
+.PHONY: all synth floorplan pdn global_place place stitch cts route finish views eco budget ci ci-flow \
         signoff handoff levels clean FORCE
 
 all: views
@@ -76,6 +82,7 @@ route:        $(STAMPS)/route.done
 finish:       $(STAMPS)/finish.done
 views:        $(STAMPS)/views.done
 eco:          $(STAMPS)/eco.done
+budget:       $(STAMPS)/budget.done
 
 $(STAMPS)/synth.hash: FORCE
 	$(call hash_inputs,$(SYNTH_IN))
@@ -107,6 +114,9 @@ $(STAMPS)/finish.hash: $(STAMPS)/eco.done FORCE
 $(STAMPS)/views.hash: $(STAMPS)/finish.done FORCE
 	$(call hash_inputs,$(VIEWS_IN))
 
+$(STAMPS)/budget.hash: $(STAMPS)/views.done FORCE
+	$(call hash_inputs,$(BUDGET_IN))
+
 # The last violations are repaired on the routed database
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,$(ECO_IN))
@@ -120,7 +130,7 @@ SCRIPT_eco   := $(or $(call hook,eco),flow/eco.tcl)
 
 $(STAMPS)/%.done: $(STAMPS)/%.hash
 	@mkdir -p $(LOGS) $(BUILD)/reports
-	/usr/bin/time -f '$* %e s' $(or $(TOOL_$*),$(OPENROAD)) $(or $(SCRIPT_$*),flow/$*.tcl) > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
+	FLOW_STAGE=$* /usr/bin/time -f '$* %e s' $(or $(TOOL_$*),$(OPENROAD)) $(or $(SCRIPT_$*),flow/$*.tcl) > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
 	@tail -1 $(LOGS)/$*.log
 	touch $@
 
@@ -134,13 +144,28 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash
 	done
 	touch $@
 
+# The partition's port slack under its own constraint set, one session a
+# mode and corner, and the budget views written from it
+$(STAMPS)/budget.done: $(STAMPS)/budget.hash
+	@mkdir -p $(LOGS) $(BUILD)/budget
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    SESSION=budget MODE=$$mode CORNER=$$corner STAGE=final OUT=$(BUILD)/budget \
+	      sta -no_splash -exit scripts/flat_timing.tcl > $(LOGS)/budget_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(LOGS)/budget_$${mode}_$$corner.log; exit 1; }; \
+	    grep '^flat_timing: partition worst' $(LOGS)/budget_$${mode}_$$corner.log; \
+	  done; \
+	done
+	python3 scripts/budget_views.py $(BUILD)/views $(BUILD)/budget $(BUILD)/budget
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Both levels, sign-off and hand-off
 # ----------------------------------------------------------------------------
 
 # The partition is built first, since the top reads its views
 levels:
-	$(MAKE) LEVEL=vai_partition views
+	$(MAKE) LEVEL=vai_partition views budget
 	$(MAKE) LEVEL=vai_top views
 
 signoff: levels

@@ -361,6 +361,16 @@ instances at SS and FF plus 20 ps, and its -min the top's earliest time minus
 partition is built and signed off with that set, and the final flat run
 holds every partition port of every instance to it.
 
+The top holds its own side of each boundary path to that budget. Its clock
+tree and routing stages repair against budget views of the partition: the
+partition's timing views with each input's setup and hold check raised by
+the port's budget slack at that corner, the worst over both modes, and
+setup by 40 ps more for the views' error at slow input transitions. The
+top's sign-off, its ECO round and its reports read the partition's own
+views. Output ports are not held this way, since one clock-to-output arc
+serves both the latest and the earliest arrival; the final flat run checks
+them.
+
 8 Verification
 ==============
 

@@ -68,6 +68,7 @@ function_lane() {
   step formal 20 env FORMAL_BUILD=$out/formal tests/formal/run.sh
   step formal_broken 20 env FORMAL_BUILD=$out/formal tests/formal/run.sh --broken
   step rebudget 5 env REBUDGET_BUILD=$out/rebudget tests/rebudget/run.sh
+  step budget_views 5 env BUDGET_VIEWS_BUILD=$out/budget_views tests/budget_views/run.sh
 }
 
 # ----------------------------------------------------------------------------
@@ -116,7 +117,7 @@ wait
 # Summary
 # ----------------------------------------------------------------------------
 
-steps="part_func top_func latency formal formal_broken rebudget part_flow part_check part_util part_vt part_early selftest top_synth top_early"
+steps="part_func top_func latency formal formal_broken rebudget budget_views part_flow part_check part_util part_vt part_early selftest top_synth top_early"
 passed=0
 failed=0
 echo

@@ -38,7 +38,7 @@ for level in vai_partition vai_top; do
   echo "handoff: $level, $(($(wc -l < "$out/$level/SHA256SUMS"))) files in $out/$level"
 done
 # Partition constraint set before and after its rebudget, the rebudget's
-# table and the final flat run's tables
+# table, the final flat run's tables and the budget views
 mkdir -p "$out/budget"
 files="runs/rebudget/before/vai_partition_func.sdc runs/rebudget/before/vai_partition_shift.sdc"
 files="$files runs/rebudget/before/vai_partition.budget.toml runs/rebudget/rebudget.txt"
@@ -63,6 +63,16 @@ for mode in func shift; do
     cp "$file" "$out/budget/"
   done
 done
+# The budget views that the top's tree and routing stages repaired against
+for file in vai_partition_SS.lib vai_partition_FF.lib budget_offsets.txt; do
+  if [ ! -s "build/vai_partition/budget/$file" ]; then
+    echo "HANDOFF FAIL: build/vai_partition/budget/$file is missing or empty, run make LEVEL=vai_partition budget"
+    exit 1
+  fi
+done
+cp build/vai_partition/budget/vai_partition_SS.lib "$out/budget/budget_vai_partition_SS.lib"
+cp build/vai_partition/budget/vai_partition_FF.lib "$out/budget/budget_vai_partition_FF.lib"
+cp build/vai_partition/budget/budget_offsets.txt "$out/budget/budget_offsets.txt"
 (cd "$out/budget" && sha256sum -- * > SHA256SUMS)
 echo "handoff: budget, $(($(wc -l < "$out/budget/SHA256SUMS"))) files in $out/budget"
 echo "HANDOFF PASS: $out"

@@ -13,6 +13,25 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
 }
 set block_views   [list $partition $partition_views]
 
+# The stages that repair against the built clock tree time the partition
+# from its budget views, whose input checks carry each port's budget slack
+# (scripts/budget_views.py), so that their repair keeps the top's side of
+# every boundary path inside the partition's budget window. On the tenth
+# build, repaired against the partition's own views, the final flat run
+# put 10 partition ports of some instance below their budget, by up to
+# 15.4 ps of hold at FF and 26.3 ps of setup at SS (runs/top_route.rst,
+# section 12). Sign-off, the views, the ECO round and every report read the
+# partition's own views. PARTITION_BUDGET_VIEWS points at another folder.
+set partition_budget_views $project_dir/build/$partition/budget
+if {[info exists ::env(PARTITION_BUDGET_VIEWS)]} {
+  set partition_budget_views [file normalize $::env(PARTITION_BUDGET_VIEWS)]
+}
+set budget_stages {cts route}
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in $budget_stages} {
+  set block_views [list $partition $partition_budget_views]
+  puts "settings: $::env(FLOW_STAGE) times $partition from its budget views in $partition_budget_views"
+}
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
