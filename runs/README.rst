@@ -26,6 +26,18 @@ described in the record and section named in the last column.
      - Record
    * - 2026-12-25
      - vai_top
+     - eleventh build, tree and routing repaired against the partition's
+       budget views, sign-off: SIGNOFF PASS; flat timing passes, every
+       partition port within its budget
+     - +57.5 (sign-off)
+     - 0
+     - +8.4 (FF, sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 461.592 x 166.320 um
+     - top_route.rst, 13
+   * - 2026-12-25
+     - vai_top
      - tenth build on the rebudgeted partition set, sign-off: SIGNOFF
        PASS; flat timing passes with no negative slack, 10 partition
        ports below their budget
