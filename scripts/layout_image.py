@@ -41,6 +41,19 @@ options.lefdef_config.read_lef_with_def = False
 view = lay.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
+
+# Every cell's outline and Vt implant are drawn hatched, and tens of
+# thousands of them overlap into a solid area that hides the cells and
+# wires; the M8 and M9 power mesh (with V7 and V8) covers the rest. Those
+# layers are left out, and the die and macros keep their own shapes.
+hidden = ("OUTLINE", "VTN.OBS", "VTP.OBS", "M8", "M9", "V7", "V8")
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    if any(properties.source.startswith(name) or f"{name} " in properties.source for name in hidden):
+        properties.visible = False
+        view.set_layer_properties(layer, properties)
+    layer.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
