@@ -25,6 +25,17 @@ described in the record and section named in the last column.
      - Area
      - Record
    * - 2026-12-25
+     - both
+     - eleventh build from an empty build folder, ``make signoff``: 13 of
+       13 release steps, every sign-off figure as before
+     - +57.5 (sign-off)
+     - 0
+     - +8.4 (FF, sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 461.592 x 166.320 um
+     - top_route.rst, 13.1
+   * - 2026-12-25
      - vai_top
      - eleventh build, tree and routing repaired against the partition's
        budget views, sign-off: SIGNOFF PASS; flat timing passes, every
