@@ -68,9 +68,28 @@ done
 openroad_step utilization scripts/utilization.tcl LEVEL=vai_partition
 step latency 20 env LATENCY_BUILD=$out/latency tests/latency/run.sh
 step flat_timing 60 scripts/flat_timing.sh final
+
+# Partition drop fed where the top's M7 straps land. The committed feed
+# configurations must match the landings of the database under sign-off.
+feed=$out/feed
+mkdir -p "$feed"
+step partition_feed 20 sh -c "STAGE=final OUT_DIR=$feed openroad -no_init -no_splash -exit scripts/partition_feed.tcl \
+  && cmp signoff/vai_partition_fed_west.toml $feed/vai_partition_fed_west.toml \
+  && cmp signoff/vai_partition_fed_east.toml $feed/vai_partition_fed_east.toml"
+for column in west east; do
+  step "ir_fed_$column" 60 signoff run "signoff/vai_partition_fed_$column.toml" --only ir -j 4 \
+    --out "build/signoff_runs/release_vai_partition_fed_$column"
+done
 if [ -n "$top_signoff" ]; then
   wait "$top_signoff"
 fi
+
+# Drop of both levels, per rail
+step ir_sum 5 python3 scripts/ir_sum.py --top build/signoff_runs/release_vai_top \
+  --fed build/signoff_runs/release_vai_partition_fed_west/report.json \
+        build/signoff_runs/release_vai_partition_fed_east/report.json \
+  --liberty build/vai_partition/views/vai_partition_TT.lib --limits signoff/vai_partition.limits.toml \
+  --out "$out/ir_sum.txt"
 
 # Summary
 passed=0
@@ -87,7 +106,7 @@ for status in "$out"/*.status; do
   fi
 done
 echo
-grep -H -E '^(SIGNOFF |CHECK |LATENCY |SCAN |XPROP |FLAT |REBUDGET |UTILIZATION |VT )' "$out"/*.log 2>/dev/null \
+grep -H -E '^(SIGNOFF |CHECK |LATENCY |SCAN |XPROP |FLAT |REBUDGET |UTILIZATION |VT |IRSUM |feed: )' "$out"/*.log 2>/dev/null \
   | sed -E 's|^[^:]*/([a-z_]+)\.log:|  \1: |'
 echo "release: $passed passed, $failed failed"
 [ $failed -eq 0 ]

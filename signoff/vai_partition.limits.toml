@@ -45,3 +45,8 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "macro_area_um2"
 min    = 2106.0
+
+# Outline at RTL freeze: 53% utilization gives 226.368 um by 51.300 um
+[[goal]]
+figure = "die_area_um2"
+max    = 11613.0

@@ -71,3 +71,9 @@ max    = 16.0
 [[goal]]
 figure = "bench_vertex_cycles"
 max    = 32.0
+
+# Outline at RTL freeze: two partition rows, the spine and the channel,
+# 461.592 um by 166.320 um
+[[goal]]
+figure = "die_area_um2"
+max    = 76773.0
