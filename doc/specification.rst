@@ -271,26 +271,36 @@ latch where it crosses between levels.
 5.1 Top
 -------
 
-The top outline is a strip about four times as long as it is tall, between the
-rasterizer to the north and the register file to the south. The regions are
-given in the following table (top frame, origin at the south-west corner).
+The top outline is 461.592 um by 166.320 um, an aspect ratio of 2.78 to 1,
+between the rasterizer to the north and the register file to the south. It is
+two partitions wide with the channel between them, and two partitions high
+with the spine between them and an edge band of 1.08 um at the north and
+south edges. The spine is 61.56 um tall, more than a third of the height,
+because the busiest cut across it may use no more than half of the M4 and M6
+tracks (section 5.4). The regions are given in the following table (top
+frame, origin at the south-west corner, in um).
 
-==================== ================================ ===========
-Region               Place                            Orientation
-==================== ================================ ===========
-``u_partition_sw``   x 0 to Wp, y 0 to Hp             R0
-``u_partition_se``   x Wp+C to 2Wp+C, y 0 to Hp       MY
-Spine                full width, y Hp to Hp+S
-``u_partition_nw``   x 0 to Wp, y Hp+S to 2Hp+S       MX
-``u_partition_ne``   x Wp+C to 2Wp+C, y Hp+S to 2Hp+S R180
-==================== ================================ ===========
+==================== =========================================== ===========
+Region               Place                                       Orientation
+==================== =========================================== ===========
+South edge band      x 0 to 461.592, y 0 to 1.080
+``u_partition_sw``   x 0 to 226.368, y 1.080 to 52.380           R0
+``u_partition_se``   x 235.224 to 461.592, y 1.080 to 52.380     MY
+Spine                x 0 to 461.592, y 52.380 to 113.940
+``u_partition_nw``   x 0 to 226.368, y 113.940 to 165.240        MX
+``u_partition_ne``   x 235.224 to 461.592, y 113.940 to 165.240  R180
+North edge band      x 0 to 461.592, y 165.240 to 166.320
+==================== =========================================== ===========
 
 The east partitions are mirrored so that every partition's inner end, with its
-pins and lanes, faces the middle of the strip, and the north pair is flipped so
-that every spine edge faces the spine. The spine holds all top logic. The
-rasterizer ports lie in a band in the middle of the north edge and the result
-port in a band in the middle of the south edge, in the register file's bit
-order with bit 0 at the west end.
+pins and lanes, faces the middle of the die, and the north pair is flipped so
+that every spine edge faces the spine. The spine holds all top logic. Only
+the spine has rows, and the channel and the edge bands have none. The top's
+logic is placed over only the middle part of the spine's length, under the
+partitions' data pins, and the rows toward both ends hold fillers. The top's
+cells fill PENDING-SPINE of the spine's row area. The rasterizer ports lie in
+the middle of the north edge band and the result port in the middle of the
+south edge band, in the register file's bit order with bit 0 at the west end.
 
 Partitions use M1 to M6. The top routes across them on M7, which is vertical,
 so the rasterizer inputs reach the spine over the north pair and the results
@@ -308,26 +318,81 @@ MY) across channels of about 4 um, which leave room for hold buffers on every
 input. All pins sit at the inner end of the spine edge, grouped by interface,
 with the clock pin among them.
 
-5.3 Sizes
----------
+5.3 Cell counts
+---------------
+
+The block was planned at about 123,000 cells as placed and 28 macros, with
+about 27,000 cells in each partition and 15,000 in the top. The measured
+counts are given in the following table. Cells are standard cells with
+buffers and tie cells, without macros, partition instances, taps and fillers.
+At synthesis they are counted in the synthesized netlist, and as placed in the
+final database.
+
+=================== ======== ========= ======== ========================================
+Level               Planned  Synthesis Placed   Run
+=================== ======== ========= ======== ========================================
+Partition, each     27,000   30,121    33,683   Partition fourth build, sign-off run
+Top, own cells      15,000   26,903    31,790   Top eleventh build, sign-off run
+Block               123,000  147,387   166,522  Four partitions and the top, summed
+Macros              28       28        28       Final databases of both builds
+=================== ======== ========= ======== ========================================
+
+The block is 35% over the plan as placed, with the 28 macros as planned (four
+``fakeram7_256x32`` and three ``fakeregfile_64x64`` in each partition). Of
+the 43,522 cells over the plan, 26,732 are in the four partitions and 16,790
+in the top. The two lanes hold 9,698 and 9,708 of the partition's 30,121
+cells at synthesis. Two lanes are the only count that meets the rate of
+section 3.2, because one lane takes 32 cycles a pixel and three lanes give
+12 components a cycle to a result beat of eight. The top's own logic
+is 26,903 cells at synthesis, of which 16,235 are in the barycentric unit,
+most of them in its fully pipelined reciprocal and multiplier. Placement,
+the clock tree and hold repair add 12% to the partition and 18% to the top,
+mostly hold buffers (2,877 and 3,560 ``HB4xp67`` in the final databases).
+
+The sign-off size check counts the synthesized cells without buffers and tie
+cells, which gives 28,350 in the partition and 25,296 in the top, and passes
+at both levels.
+
+5.4 Outline sizes
+-----------------
 
 The partition outline is set from 53% utilization, counted as standard-cell
 area (taps and scan flip-flops included) plus macro area over core area after
 the floorplan stage. The macro area is 4 x 351.1 + 3 x 234.1 = 2,106.7 um2.
-With the planned 27,000 cells at about 0.12 um2 each, the core is
+After the floorplan stage of the fourth build the partition holds 28,359
+standard cells of 3,921.5 um2 and 2,040 taps of 59.5 um2, so the core is
 
-   A = (A_cells + 2,106.7) / 0.53
+   A = (3,921.5 + 59.5 + 2,106.7) / 0.53 = 11,486 um2
 
-which gives the planned 212 um by 48 um. The spine height S is the larger of
-the height that the top's cells need and the height whose M4 and M6 tracks
-(pitches 48 nm and 64 nm, 36.5 tracks per um together) carry the nets of the
-busiest east-west cut at no more than half their number:
+The floorplan stage keeps the planned aspect ratio of 4.42 and rounds the
+core to whole sites and rows, 226.368 um by 50.760 um (52.98%). One row of
+margin at the north and south edges gives a die of 226.368 um by 51.300 um.
 
-   S >= 2 N_cut / 36.5 um
+The spine height S is the larger of the height that the top's cells need and
+the height whose M4 and M6 tracks (pitches 48 nm and 64 nm, 36.46 tracks per
+um together) carry the nets of the busiest east-west cut at no more than half
+their number:
 
-The channel C between the west and east partitions is 8 um, at most 10 um. The
-measured cell counts, the outline and the cut count are recorded with the
-runs that made them in the run records.
+   S >= 2 N_cut / 36.46 um
+
+The cut is taken on a routed die, because the clock tree, the hold buffers
+and the scan stitching add about 110 nets to it after placement. N_cut is
+1,118, the eighth build's busiest cut on its final database (1,075 nets) with
+4% added for a new build, which gives 61.33 um. The cells need 18.05 um
+(4,700 um2 at 60% over the die width, with a halo of 0.54 um at each edge).
+S is rounded up to an even number of rows of 0.27 um, so that both spine
+edges carry VSS, which gives 61.56 um (228 rows). On the eleventh build's
+final database the busiest cut carries 1,056 nets against 1,122 half-tracks
+(94%).
+
+The channel C between the west and east partitions is the first whole number
+of sites from 8.64 um at which the mirrored east copies have their M5 pins on
+the M5 tracks, which gives 8.856 um against the limit of 10 um. The top
+outline is then
+
+   W = 2 x 226.368 + 8.856 = 461.592 um
+
+   H = 2 x 51.300 + 61.56 + 2 x 1.08 = 166.320 um
 
 6 Power Grid
 ============
