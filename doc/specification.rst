@@ -297,8 +297,10 @@ pins and lanes, faces the middle of the die, and the north pair is flipped so
 that every spine edge faces the spine. The spine holds all top logic. Only
 the spine has rows, and the channel and the edge bands have none. The top's
 logic is placed over only the middle part of the spine's length, under the
-partitions' data pins, and the rows toward both ends hold fillers. The top's
-cells fill PENDING-SPINE of the spine's row area. The rasterizer ports lie in
+partitions' data pins, and the rows toward both ends hold fillers. On the eleventh
+build's final database the top's logic cells cover 4,825.6 um2 of the
+spine's 28,415.6 um2 (17.0%, 17.2% with taps), and 95% of that area lies
+between x 135.6 um and 301.1 um (``scripts/spine_utilization.tcl``). The rasterizer ports lie in
 the middle of the north edge band and the result port in the middle of the
 south edge band, in the register file's bit order with bit 0 at the west end.
 

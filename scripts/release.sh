@@ -66,6 +66,10 @@ for level in vai_partition vai_top; do
   step "xprop_$level" 30 tests/xprop/run.sh $level build/$level/final.v
 done
 openroad_step utilization scripts/utilization.tcl LEVEL=vai_partition
+openroad_step input_transitions scripts/input_transitions.tcl LEVEL=vai_top STAGE=final \
+  OUT=$out/partition_input_transitions.txt
+openroad_step spine_utilization scripts/spine_utilization.tcl LEVEL=vai_top STAGE=final \
+  OUT=$out/spine_utilization.txt
 step latency 20 env LATENCY_BUILD=$out/latency tests/latency/run.sh
 step flat_timing 60 scripts/flat_timing.sh final
 
@@ -106,7 +110,7 @@ for status in "$out"/*.status; do
   fi
 done
 echo
-grep -H -E '^(SIGNOFF |CHECK |LATENCY |SCAN |XPROP |FLAT |REBUDGET |UTILIZATION |VT |IRSUM |feed: )' "$out"/*.log 2>/dev/null \
+grep -H -E '^(SIGNOFF |CHECK |LATENCY |SCAN |XPROP |FLAT |REBUDGET |UTILIZATION |VT |IRSUM |feed: |TRANSITIONS |SPINE UTILIZATION )' "$out"/*.log 2>/dev/null \
   | sed -E 's|^[^:]*/([a-z_]+)\.log:|  \1: |'
 echo "release: $passed passed, $failed failed"
 [ $failed -eq 0 ]
