@@ -33,7 +33,11 @@ set_timing_derate -late  1.05 -net_delay
 # Port environment
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# write_timing_model would count a driving cell into every arc of the view,
+# so the view session sets timing_view and leaves the driver out
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
