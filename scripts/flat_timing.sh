@@ -36,12 +36,15 @@ sessions() {
         export PARTITION_NETLIST=$out/vai_partition.v PARTITION_SPEF=$out/vai_partition_$corner.spef
         export TOP_NETLIST=$out/vai_top.v TOP_SPEF=$out/vai_top_$corner.spef
       fi
+      paths=$1/paths_${mode}_$corner.rpt
+      rm -f "$paths"
       for session in budget flat; do
         log=$1/${session}_${mode}_$corner.log
         SESSION=$session MODE=$mode CORNER=$corner OUT=$1 \
           sta -no_splash -exit scripts/flat_timing.tcl > "$log" 2>&1 \
           || { grep -m 3 '^Error' "$log"; fail "$session session, $mode at $corner, see $log"; }
       done
+      [ -s "$paths" ] || fail "no worst paths in $paths, see $log"
       summary=$(grep '^flat_timing: flat worst' "$log" || true)
       [ -n "$summary" ] || fail "no flat worst slack in $log"
       echo "$mode $corner: ${summary#flat_timing: }"

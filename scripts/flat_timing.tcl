@@ -12,8 +12,10 @@
 #        at place: OUT/LEVEL.v and OUT/LEVEL_CORNER.spef, which the export
 #        session writes from build/LEVEL/place.odb with the placement estimate.
 #        The budget session writes OUT/budget_MODE_CORNER.txt, which the flat
-#        session reads. OUT is build/flat_timing/STAGE. The budget session
-#        reads PARTITION_SDC_DIR/vai_partition_MODE.sdc, constraints/ by default.)
+#        session reads. The flat session writes OUT/flat_MODE_CORNER.txt and
+#        its worst paths in OUT/paths_MODE_CORNER.rpt. OUT is
+#        build/flat_timing/STAGE. The budget session reads
+#        PARTITION_SDC_DIR/vai_partition_MODE.sdc, constraints/ by default.)
 
 set session [expr {[info exists ::env(SESSION)] ? $::env(SESSION) : ""}]
 set corner  [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
@@ -349,6 +351,9 @@ proc group_worst {side} {
       set present [dict get $worst $kind]
       if {$present eq "" || $slack < $present} {
         dict set worst $kind $slack
+        if {$kind eq "internal"} {
+          set ::internal_group($side) $group
+        }
       }
     }
   }
@@ -370,3 +375,64 @@ puts "flat_timing: top port paths, not judged (against the flat mean arrival):\
   worst setup [dict get $setup top] ps, hold [dict get $hold top] ps"
 puts "flat_timing: [llength $below] port slacks lower in the flat run than budgeted"
 puts "flat_timing: [llength $negative] port slacks negative[expr {[llength $negative] ? ": [join $negative {, }]" : ""}]"
+
+# ----------------------------------------------------------------------------
+# Worst paths, internal and through the partition boundary
+# ----------------------------------------------------------------------------
+
+# Worst path of one group as report_checks prints it. Its slack line must
+# read the figure found for it, or the report shows another path.
+proc worst_path {side group figure args} {
+  sta::redirect_string_begin
+  set failed [catch {
+    report_checks -path_delay $side -path_group [list $group] -group_path_count 1 \
+      -endpoint_path_count 1 -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 1 {*}$args
+  } message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error "flat_timing: report_checks on group $group: $message"
+  }
+  if {![regexp -line {^\s*(-?\d+\.\d)\s+slack \((?:MET|VIOLATED)\)\s*$} $text -> slack]} {
+    error "flat_timing: no slack line in the $side path of group $group"
+  }
+  if {$slack ne $figure} {
+    error "flat_timing: the $side path of group $group reports $slack ps, not $figure ps"
+  }
+  return $text
+}
+
+# Every group counts at the boundary, top port paths too, as in the table
+proc boundary_worst {side pins} {
+  set worst {}
+  foreach group [sta::path_group_names] {
+    set path_ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 \
+      -path_group [list $group]]
+    foreach path_end $path_ends {
+      set slack [expr {[$path_end slack] * 1e12}]
+      if {$worst eq {} || $slack < [lindex $worst 1]} {
+        set worst [list $group $slack]
+      }
+    }
+  }
+  if {$worst eq {}} {
+    error "flat_timing: no $side path through the partition boundary"
+  }
+  return [list [lindex $worst 0] [format %.1f [lindex $worst 1]]]
+}
+
+set boundary [get_pins [lmap instance $instances {string cat $instance/*}]]
+set report $out_dir/paths_${mode}_$corner.rpt
+set handle [open $report w]
+puts $handle $header
+foreach side {max min} check {setup hold} summary [list $setup $hold] {
+  set group $::internal_group($side)
+  puts $handle "\n# $check, worst internal path (group $group)\n"
+  puts -nonewline $handle [worst_path $side $group [dict get $summary internal]]
+
+  lassign [boundary_worst $side $boundary] group figure
+  puts $handle "\n# $check, worst boundary path (group $group)\n"
+  puts -nonewline $handle [worst_path $side $group $figure -through $boundary]
+}
+close $handle
+puts "flat_timing: worst internal and boundary paths in $report"

@@ -38,10 +38,12 @@ for level in vai_partition vai_top; do
   echo "handoff: $level, $(($(wc -l < "$out/$level/SHA256SUMS"))) files in $out/$level"
 done
 # Partition constraint set before and after its rebudget, the rebudget's
-# table, the final flat run's tables and the budget views
+# table, the final flat run's tables and worst paths, the per-instance
+# slack table and the budget views
 mkdir -p "$out/budget"
 files="runs/rebudget/before/vai_partition_func.sdc runs/rebudget/before/vai_partition_shift.sdc"
 files="$files runs/rebudget/before/vai_partition.budget.toml runs/rebudget/rebudget.txt"
+files="$files runs/rebudget/per_instance.txt"
 for file in $files; do
   if [ ! -s "$file" ]; then
     echo "HANDOFF FAIL: $file is missing or empty"
@@ -52,17 +54,32 @@ cp runs/rebudget/before/vai_partition_func.sdc "$out/budget/before_vai_partition
 cp runs/rebudget/before/vai_partition_shift.sdc "$out/budget/before_vai_partition_shift.sdc"
 cp runs/rebudget/before/vai_partition.budget.toml "$out/budget/before_vai_partition.budget.toml"
 cp runs/rebudget/rebudget.txt "$out/budget/rebudget.txt"
+cp runs/rebudget/per_instance.txt "$out/budget/per_instance.txt"
 cp signoff/vai_partition.budget.toml "$out/budget/vai_partition.budget.toml"
 for mode in func shift; do
   for corner in ss ff; do
-    file=build/flat_timing/final/flat_${mode}_$corner.txt
-    if [ ! -s "$file" ]; then
-      echo "HANDOFF FAIL: $file is missing or empty, run scripts/flat_timing.sh final"
-      exit 1
-    fi
-    cp "$file" "$out/budget/"
+    for file in build/flat_timing/final/flat_${mode}_$corner.txt build/flat_timing/final/paths_${mode}_$corner.rpt; do
+      if [ ! -s "$file" ]; then
+        echo "HANDOFF FAIL: $file is missing or empty, run scripts/flat_timing.sh final"
+        exit 1
+      fi
+      cp "$file" "$out/budget/"
+    done
   done
 done
+# The committed per-instance table must be the one these flat tables give,
+# apart from its first line, which names the run
+check=$(mktemp)
+trap 'rm -f "$check"' EXIT
+if ! message=$(python3 scripts/slack_table.py build/flat_timing/final check "$check"); then
+  echo "HANDOFF FAIL: $message"
+  exit 1
+fi
+if ! tail -n +2 "$check" | cmp -s - <(tail -n +2 runs/rebudget/per_instance.txt); then
+  echo "HANDOFF FAIL: runs/rebudget/per_instance.txt is not the table of build/flat_timing/final, run scripts/slack_table.py"
+  exit 1
+fi
+
 # The budget views that the top's tree and routing stages repaired against
 for file in vai_partition_SS.lib vai_partition_FF.lib budget_offsets.txt; do
   if [ ! -s "build/vai_partition/budget/$file" ]; then
