@@ -72,6 +72,11 @@ openroad_step spine_utilization scripts/spine_utilization.tcl LEVEL=vai_top STAG
   OUT=$out/spine_utilization.txt
 step latency 20 env LATENCY_BUILD=$out/latency tests/latency/run.sh
 step flat_timing 60 scripts/flat_timing.sh final
+step slack_table 5 python3 scripts/slack_table.py build/flat_timing/final "final flat run of release 1.0" \
+  "$out/per_instance.txt"
+step slack_table_selftest 5 env SLACK_TABLE_BUILD=$out/slack_table_selftest tests/slack_table/run.sh
+step flat_paths 5 python3 scripts/flat_paths.py build/flat_timing/final "final flat run of release 1.0" \
+  "$out/flat_paths.txt"
 
 # Partition drop fed where the top's M7 straps land. The committed feed
 # configurations must match the landings of the database under sign-off.
