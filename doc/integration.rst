@@ -17,8 +17,11 @@ a spine and four placed copies of the hardened partition ``vai_partition``.
 
 The outline is 461.592 um by 166.320 um (76,772 um2), an aspect ratio of
 2.78 to 1. It is placed between the rasterizer to the north and the
-register file to the south. The coordinates in this section and the next
-are read from the final database of the eleventh build. Each partition is
+register file to the south. The figures in these notes are from the
+release 1.0 run (Release 1.0 Run, section 2) unless another run is named.
+Its final databases hold the same netlists, DEF and parasitics as the top's
+eleventh build and the partition's fourth build, from whose final databases
+the coordinates, wire lengths and cell counts were read. Each partition is
 226.368 um by 51.300 um and is fixed at the place given in the following
 table (lower-left corner of the copy, origin at the die's south-west
 corner).
@@ -72,12 +75,12 @@ directions are listed in the Interface Specification, section 2.1.
 3 Routing Over the Block
 ========================
 
-The top routes signals on M2 to M7, and the sign-off routing check of the
-eleventh build reports no net above M7 and no signal wire on M8 or M9. M7
+The top routes signals on M2 to M7, and the release run's routing check
+reports no net above M7 and no signal wire on M8 or M9. M7
 is vertical with its tracks at 0.080 um. Over
 the partitions it carries the port nets from the north band across the
 north pair into the spine, and the result nets from the spine across the
-south pair to the south band. In the eleventh build's final DEF, 32,944 um
+south pair to the south band. In the final DEF, 32,944 um
 of the top's 34,402 um of M7 signal wire lies over the partitions, on 629
 nets (259 of ``res_data``, 128 each of ``prim_data`` and ``vtx_data``, 79
 of ``pix_data``, 16 of ``scan_in`` and a few control and scan nets).
@@ -105,7 +108,7 @@ supply straps of section 4.
 ------------------------
 
 The top's grid is given in the following table, from the flow settings of
-the top and its final database of the eleventh build. Offsets count from
+the top and its final database. Offsets count from
 the die's south-west corner to the centre line of the first strap of a
 pair, which is VSS.
 
@@ -141,34 +144,36 @@ elsewhere needs the drop analysed again.
 4.3 Power and static drop
 -------------------------
 
-Power at TT on the testbench's workload run is 231.70 mW (eleventh build,
-top sign-off run). Of this, 217.70 mW is the four partitions at 54.425 mW
-each (fourth build, partition sign-off run) and 14.0 mW is the top's own
+Power at TT on the testbench's workload run is 231.70 mW (top sign-off
+run). Of this, 217.70 mW is the four partitions at 54.425 mW
+each (partition sign-off run) and 14.0 mW is the top's own
 logic, 4.3 mW of it in the clock. The figure is an estimate, because the
 SRAMs count only with what their models state and with the analysis's
 2.0 mW for each 256x32 macro and 1.5 mW for each 64x64 macro.
 
 The static drop limit is 3% of the supply per rail, of which the partition
-holds 0.75% and the top 2.25% (Block Specification, section 6). The
-following table gives the drop of each level and their sum. The top's
-figures are from the eleventh build's top sign-off run, in which each
-partition's current enters its M6 pins at their centres. The worst node of
-each rail is at a partition's pin. VDD drops 15.1 mV at ``u_partition_ne``
-(274.798, 137.153) and VSS 14.8 mV at ``u_partition_sw`` (185.616, 29.253).
+holds 0.75% and the top 2.25% (Block Specification, section 6). In the
+top's analysis each partition's current enters its M6 pins at their
+centres, and the worst node of each rail is at a partition's pin. The
+partition's analysis is fed only where the top's M7 straps land on its M6
+pins: 430 landings for each rail in the west copies and 410 in the mirrored
+east copies, taken from the top's final database by
+``scripts/partition_feed.tcl``. The two levels' drops are summed per rail by
+``scripts/ir_sum.py`` in the following table (release run, top and fed
+partition sign-off runs).
 
-==== ===================================== ========================== ========== ========
-Rail Partition, fed at the top's M7 straps Top, at the partition pins Sum        Limit 3%
-==== ===================================== ========================== ========== ========
-VDD  PENDING-IR                            2.159%                     PENDING-IR 3%
-VSS  PENDING-IR                            2.118%                     PENDING-IR 3%
-==== ===================================== ========================== ========== ========
+==== ===================================== ============================ ====== =====
+Rail Partition, fed at the top's M7 straps Top, at the partition pins   Sum    Limit
+==== ===================================== ============================ ====== =====
+VDD  0.576% (west copies, east 0.556%)     2.159% (``u_partition_ne``)  2.734% 3%
+VSS  0.729% (west copies, east 0.710%)     2.118% (``u_partition_sw``)  2.847% 3%
+==== ===================================== ============================ ====== =====
 
-Fed over its own M6 pins, the partition drops 0.522% on VDD and 0.693% on
-VSS (fourth build, partition sign-off run). When the third build's
-partition was fed instead at 210 points under the top's M7 straps, VSS
-dropped 0.863%, over the partition's share. That feed has not been
-analysed on the fourth build, so the partition and sum columns stay open
-until it is.
+The top's worst VDD node drops 15.1 mV, at the pin node of
+``u_partition_ne`` (274.798, 137.153), and its worst VSS node 14.8 mV, at
+that of ``u_partition_sw`` (185.616, 29.253). Fed over all of its own M6
+pins, as its sign-off configuration feeds it, the partition drops 0.522% on
+VDD and 0.693% on VSS.
 
 5 Clock
 =======
@@ -176,8 +181,8 @@ until it is.
 ``clk`` enters on the north edge at x = 228.240 um. Its period is 1.0 ns in
 functional mode and 10 ns (100 MHz) in scan shift mode. Uncertainty is
 30 ps for setup and 10 ps for hold, with 5% derating of cells and nets. By
-the top's timing views of the eleventh build, the pin loads the clock with
-14.3 fF at SS and 15.2 fF at FF.
+the top's timing views of the release run, the pin loads the clock with
+14.3 fF at SS, 14.7 fF at TT and 15.2 fF at FF.
 
 The port budgets count from the mean clock arrival at the top's registers,
 to which the SDC refers every input and output delay. Inputs from the
@@ -188,32 +193,31 @@ file 500 ps for the result port. The earliest arrival is 0 ps on both
 sides. The edge at the block's clock pin must therefore lead the
 neighbours' register clocks by the block's mean insertion delay.
 
-The following table gives the clock arrival after the edge at the ``clk``
-pin. The mean over the 5,940 register clock pins of the top and the port
-skew (the largest distance of a port register from that mean, limit 50 ps)
-are from the eleventh build's top sign-off run and its timing views. The
-port registers and the partition clock pins were measured on the same
-final database with its SS and FF SPEF, in an OpenROAD session with the
-top's flow setup (``load_stage final``, ``read_spef``), each arrival taken
-midway between its early and late value. Port registers there are the
-1,003 registers in the timing fanout of an input or behind an output, with
-``clk``, ``scan_en`` and the scan ports left out.
+The following table gives the clock arrival after an ideal edge at the
+``clk`` pin, as a chip flow sees it, measured on the release run's final
+database and SPEF by ``scripts/port_clock.tcl``, each arrival midway between
+its early and late value. The mean is taken over the clock pins of the
+top's registers and of the four partitions. Port registers are the 1,003
+registers in the timing fanout of an input or behind an output, with
+``clk``, ``scan_en`` and the scan ports left out, and the port skew is the
+largest distance of a port register from the mean.
 
-====== ======================== ===================================== ============== =========================
-Corner Mean, all registers (ps) Port registers, min / mean / max (ps) Port skew (ps) Partition clock pins (ps)
-====== ======================== ===================================== ============== =========================
-SS     356.9                    334.0 / 343.4 / 368.7                 22.9           145.0 to 147.6
-TT     261.0                    not measured                          15.5           not measured
-FF     208.0                    196.4 / 203.5 / 216.9                 11.7           82.1 to 84.3
-====== ======================== ===================================== ============== =========================
+====== ========= ===================================== ============== ===============
+Corner Mean (ps) Port registers, min / mean / max (ps) Port skew (ps) Partition clock
+                                                                      pins (ps)
+====== ========= ===================================== ============== ===============
+SS     298.2     275.5 / 284.9 / 310.2                 22.8           86.9 to 89.6
+TT     226.1     210.8 / 218.6 / 236.4                 15.3           69.8 to 72.3
+FF     185.9     174.3 / 181.5 / 194.9                 11.6           60.2 to 62.5
+====== ========= ===================================== ============== ===============
 
-The earliest port register at SS is ``u_collect/res_data[7]_reg`` and the
-latest ``u_reset_port/rst_n_out_reg``. The partitions' registers arrive
-226.0 ps (SS) and 147.0 ps (FF) after their clock pins, by the partition's
-timing views of the fourth build. At sign-off the worst output path has
-129.4 ps of setup slack at SS (``res_valid``) and the worst output hold
-42.2 ps at FF (``res_data[6]``). The largest clock slew at a register is
-27.5 ps at TT, against a limit of 60 ps.
+The earliest port register at SS is ``u_collect/res_data[7]_reg`` and the latest
+``u_reset_port/rst_n_out_reg``. The sign-off run times the block with the constraint set's
+BUFx2 driving ``clk``, which adds about 59 ps at SS to every arrival and
+gives a port skew of 22.9 ps at SS against its limit of 50 ps. The
+partitions' registers arrive 226.0 ps (SS) and 147.0 ps (FF) after
+their clock pins, by the partition's timing views. The largest clock slew at
+a register is 27.5 ps at TT, against a limit of 60 ps (top sign-off run).
 
 6 Reset
 =======
@@ -245,7 +249,7 @@ free entry once with a ``res_credit`` pulse from edge m on, and at most
 255 credits can be outstanding.
 
 At power-up ``rst_n`` should be held low for at least 32 cycles. The
-four-state simulation of the eleventh build's final netlists
+four-state simulation of the final netlists
 (``tests/xprop/run.sh vai_top``) holds it low that long with idle inputs
 and finds ``prim_ready``, ``vtx_ready``, ``pix_ready``, ``res_valid`` and
 ``res_data`` known in every one of the 100 cycles after release. A shorter
@@ -259,7 +263,7 @@ at the south edge 11 cycles after its weights leave the barycentric unit
 Every flip-flop is a scan flip-flop with its enable on ``scan_en``, and
 every clock gate takes ``scan_en`` as its test enable (5,924 flip-flops and
 46 gates in the top, 4,015 and 30 in each partition, by the floorplan and
-scan check of the eleventh and fourth builds). In shift mode
+scan check of both levels). In shift mode
 ``scan_en`` is held high and ``clk`` runs at 100 MHz. The scan ports are
 timed against 40% of the shift period (4,000 ps) on both sides.
 
@@ -267,7 +271,7 @@ Chain k runs from ``scan_in[k]`` through a segment of top flip-flops and
 the lock-up latch ``scan_lockup_k`` (DLLx1) into one partition chain, whose
 last flip-flop drives ``scan_out[k]``. Every chain holds 1,374
 flip-flops. The chains are given in the following table, from the
-stitched chain list of the eleventh build's top.
+stitched chain list of the top.
 
 ======== ================== ================ ========================= =============================
 Chains   Partition          Partition chains Top segments (flip-flops) Partition chains (flip-flops)
@@ -278,7 +282,7 @@ Chains   Partition          Partition chains Top segments (flip-flops) Partition
 12 to 15 ``u_partition_ne`` 0 to 3           370, 370, 370, 371        1004, 1004, 1004, 1003
 ======== ================== ================ ========================= =============================
 
-The scan shift simulation of the eleventh build's final netlist
+The scan shift simulation of the top's final netlist
 (``tests/scan/run.sh vai_top final``) shifts through all 16 chains and
 their lock-up latches in 1,630 cycles and catches a chain broken on
 purpose.
@@ -308,6 +312,9 @@ Flat tables         ``budget`` ``flat_func_ss.txt``, ``flat_func_ff.txt``, ``fla
                                ``flat_shift_ff.txt``
 Budget views        ``budget`` ``budget_vai_partition_SS.lib``, ``budget_vai_partition_FF.lib``,
                                ``budget_offsets.txt``
+Per-instance table  ``budget`` ``per_instance.txt``
+Flat paths          ``budget`` ``paths_func_ss.rpt``, ``paths_func_ff.rpt``, ``paths_shift_ss.rpt``,
+                               ``paths_shift_ff.rpt``
 =================== ========== ======================================================================
 
 The top's GDS holds the partitions' layout, and in both GDS files the SRAM
@@ -316,17 +323,29 @@ netlist instantiates ``vai_partition``, whose netlist is in its own
 folder. The kit has one set of extraction rules, so the three SPEF files
 of a level are the same apart from their date line.
 
+The constraint set is handed off before its rebudget (the ``before_``
+files, also in ``runs/rebudget/before``) and after it (the set in
+``constraints/`` with its port budgets in
+``signoff/vai_partition.budget.toml``). The per-instance table, also
+committed as ``runs/rebudget/per_instance.txt``, gives every partition port
+of the four instances in both modes, setup at SS and hold at FF, with the
+budget's slack, the flat slack and their difference. In the release run's
+final flat run every port meets its budget, the closest by 2.2 ps (hold of ``weight_data`` at FF in ``u_partition_se``).
+
 The partition's views hold only at the input transitions that the partition
 constraint set assumes. That set drives each input with a BUFx2, and the
-views take every input check at an ideal transition. The top drives
-partition inputs with up to 365 ps of transition at SS (tenth build), and
-there the flat setup slack at partition inputs was 17 to 91 ps below what
-the views gave. Timing with the partitions therefore rests on the flat run
-(``scripts/flat_timing.sh final``) and on the budget views, while the
-top's own sign-off times the partitions by their views. In the
-eleventh build's flat run every partition port of the four instances meets
-its budget, the closest by 2.2 ps (hold of ``weight_data`` at FF in
-``u_partition_se``).
+views take every input check at an ideal transition. The top drives the
+partition inputs much more slowly: at SS, 564 of the 1,300 partition
+input pins see more than 200 ps and 33 more than the kit's 320 ps
+maximum transition, the worst 372.2 ps at ``u_partition_sw/wr_data[57]`` (release run,
+``scripts/input_transitions.tcl``, committed as
+``runs/partition_input_transitions.txt``). On the tenth build the flat setup
+slack at such inputs was 17 to 91 ps below what the views gave. Timing with
+the partitions therefore rests on the flat run (``scripts/flat_timing.sh
+final``) and on the budget views, while the top's own sign-off times the
+partitions by their views. No sign-off check judges the transition at the
+partition inputs, because the partition's views carry no maximum
+transition.
 
 The top's Liberty views are a timing abstract for chip integration, written
 from the functional constraints with ``scan_en`` at 0. For each corner they
@@ -335,18 +354,16 @@ against the rising edge of ``clk``, a clock-to-output delay and transition
 table of each output against its load (1.44 fF to 92.16 fF), the earliest
 and latest clock tree path, and the area. The clock insertion delay is part
 of every arc. The views carry no power data, and each output has one arc
-for both its earliest and its latest arrival. The latest clock tree path is
-85.8 ps in the FF view and 108.9 ps in the TT view, near the partition
-clock pins and far below the latest register (243.9 ps at FF by the
-measurement of section 5). It is not the block's insertion delay.
+for both its earliest and its latest arrival. The latest clock tree path
+(rising edge) is 376.6 ps in the SS view, but 63.5 ps in the FF view and
+73.6 ps in the TT view, near the partition clock pins and below the mean
+register arrival of section 5 (185.9 ps at FF, 226.1 ps at TT). Those two
+figures are not the block's insertion delay, and the cause in the view
+writer was not found.
 
-Unlike the partition's, the top's SDC keeps its BUFx2 driving cell when the
-views are written, and the model counts that driver into every input check.
-The SS view was written again without the driver, in a one-off session on
-the same database and SPEF, and every input check changed. Setup grew by 9
-to 38 ps and hold shrank by 13 to 41 ps. A chip flow that times these
-pins with its own drivers should therefore expect setup checks up to 38 ps
-longer and hold checks up to 41 ps shorter than the views give.
+Both levels' views are written without the constraint set's BUFx2 driving
+cell, which the model would otherwise count into every input check and
+into the clock pin's arrival. A chip flow adds its own drivers.
 
 Both SDC files of each level source ``/opt/signoff/sdc.tcl`` from the
 sign-off installation for ``at_mean_arrival``, which takes the register
@@ -366,9 +383,10 @@ The following were not checked.
 - The DRC deck ran on 160 of the die's 799 windows, and 146,702 markers in
   18 rules that stock blocks also break were not judged. The kit has no
   antenna rules.
-- The drop is static, with ideal supplies at the bump feed points. No
-  dynamic drop and no package or bump resistance were analysed, and the
-  partition's drop under the top's M7 feed is open (section 4.3).
+- The drop is static, with ideal supplies at the bump feed points, and
+  the two levels are analysed apart and summed. No dynamic drop and no
+  package or bump resistance were analysed.
+- The maximum transition at the partition inputs (section 8).
 - No electromigration or current density limit was judged on the grid or
   on signal wires.
 - No signal integrity analysis was run. Crosstalk delay and noise are not

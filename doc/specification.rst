@@ -297,12 +297,13 @@ pins and lanes, faces the middle of the die, and the north pair is flipped so
 that every spine edge faces the spine. The spine holds all top logic. Only
 the spine has rows, and the channel and the edge bands have none. The top's
 logic is placed over only the middle part of the spine's length, under the
-partitions' data pins, and the rows toward both ends hold fillers. On the eleventh
-build's final database the top's logic cells cover 4,825.6 um2 of the
-spine's 28,415.6 um2 (17.0%, 17.2% with taps), and 95% of that area lies
-between x 135.6 um and 301.1 um (``scripts/spine_utilization.tcl``). The rasterizer ports lie in
-the middle of the north edge band and the result port in the middle of the
-south edge band, in the register file's bit order with bit 0 at the west end.
+partitions' data pins, and the rows toward both ends hold fillers. On the
+release 1.0 run's final database the top's logic cells cover 4,825.6 um2 of
+the spine's 28,415.6 um2 (17.0%, 17.2% with taps), and 95% of that area lies
+between x = 135.6 um and 301.1 um (``scripts/spine_utilization.tcl``). The
+rasterizer ports lie in the middle of the north edge band and the result
+port in the middle of the south edge band, in the register file's bit order
+with bit 0 at the west end.
 
 Partitions use M1 to M6. The top routes across them on M7, which is vertical,
 so the rasterizer inputs reach the spine over the north pair and the results
@@ -405,7 +406,10 @@ pins. The top adds M7 vertical straps, which land on the partitions' M6 pins,
 and an M8 and M9 mesh. Supplies enter on M9 from the package bump array, one
 VDD and one VSS bump in each 50 um by 50 um cell of the outline, each given as
 feed points on the M9 straps under a 16 um pad. The 3% static drop per rail is
-shared as 0.75% inside the partition and 2.25% at the top. Power is analysed on
+shared as 0.75% inside the partition and 2.25% at the top. The partition's
+share is taken with its rails fed only where the top's M7 straps land on its
+M6 pins, and the top's at the partition pins, and the two are summed per
+rail against 3% in the release run. Power is analysed on
 the workload's activity with 2.0 mW for each 256x32 macro and 1.5 mW for each
 64x64 macro.
 

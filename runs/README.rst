@@ -26,6 +26,19 @@ described in the record and section named in the last column.
      - Record
    * - 2026-12-25
      - both
+     - release 1.0 from an empty build folder, ``make signoff`` and
+       ``make handoff``: 22 of 22 release steps, SIGNOFF PASS at both
+       levels with the outline goals, drop summed per rail 2.734% and
+       2.847%
+     - +57.5 (sign-off)
+     - 0
+     - +8.4 (FF, sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 461.592 x 166.320 um
+     - release_1.0.rst
+   * - 2026-12-25
+     - both
      - eleventh build from an empty build folder, ``make signoff``: 13 of
        13 release steps, every sign-off figure as before
      - +57.5 (sign-off)
