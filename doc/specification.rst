@@ -359,43 +359,68 @@ at both levels.
 5.4 Outline sizes
 -----------------
 
-The partition outline is set from 53% utilization, counted as standard-cell
-area (taps and scan flip-flops included) plus macro area over core area after
-the floorplan stage. The macro area is 4 x 351.1 + 3 x 234.1 = 2,106.7 um2.
-After the floorplan stage of the fourth build the partition holds 28,359
-standard cells of 3,921.5 um2 and 2,040 taps of 59.5 um2, so the core is
+The top outline is a strip of 3.8 to 4.2 to 1 within a die of at most
+69,000 um2, and the partition die is at most 11,613 um2. The outline is
+derived in the following order.
 
-   A = (3,921.5 + 59.5 + 2,106.7) / 0.53 = 11,486 um2
+*Partition core.* The partition outline is set from 53% utilization, counted
+as standard-cell area (taps and scan flip-flops included) plus macro area over
+core area after the floorplan stage. The macro area is 4 x 351.1 + 3 x 234.1 =
+2,106.7 um2. The synthesized partition holds 28,359 standard cells of
+3,921.5 um2 after the floorplan stage, and about 2,000 taps of about 58 um2,
+so the core is
 
-The floorplan stage keeps the planned aspect ratio of 4.42 and rounds the
-core to whole sites and rows, 226.368 um by 50.760 um (52.98%). One row of
-margin at the north and south edges gives a die of 226.368 um by 51.300 um.
+   A = (3,921.5 + 58 + 2,106.7) / 0.53 = about 11,480 um2
 
-The spine height S is the larger of the height that the top's cells need and
-the height whose M4 and M6 tracks (pitches 48 nm and 64 nm, 36.46 tracks per
-um together) carry the nets of the busiest east-west cut at no more than half
-their number:
+*Partition height.* The height Hp is bounded below by the 42 um banks, which
+sit flush with the outer edge, a row of margin (0.27 um) at each die edge, and
+a strip of rows between the banks and the spine edge for the routes from the
+pins to the banks. At 4 to 1 the top die is W x W / 4 with W = 2 x 11,613 /
+Hp + C, so Hp must be at least 45.90 um (170 rows) for the die to stay within
+69,000 um2 at that ratio. The floorplan stage takes 168 core rows (45.36 um,
+an even count as before) and the two margin rows, Hp = 45.90 um, which leaves
+3.36 um of rows above the banks.
 
-   S >= 2 N_cut / 36.46 um
+*Partition width.* Wp is the widest multiple of the 1.728 um width step (a
+multiple of the site and of the M5, M6 and M7 pitches) whose die stays within
+11,613 um2, since 53% exactly would give a core of 253.2 um and a die of
+11,623 um2:
 
-The cut is taken on a routed die, because the clock tree, the hold buffers
-and the scan stitching add about 110 nets to it after placement. N_cut is
-1,118, the eighth build's busiest cut on its final database (1,075 nets) with
-4% added for a new build, which gives 61.33 um. The cells need 18.05 um
-(4,700 um2 at 60% over the die width, with a halo of 0.54 um at each edge).
-S is rounded up to an even number of rows of 0.27 um, so that both spine
-edges carry VSS, which gives 61.56 um (228 rows). On the eleventh build's
-final database the busiest cut carries 1,056 nets against 1,122 half-tracks
-(94%).
+   Wp = 1.728 x floor(11,613 / 45.90 / 1.728) = 252.288 um
 
-The channel C between the west and east partitions is the first whole number
-of sites from 8.64 um at which the mirrored east copies have their M5 pins on
-the M5 tracks, which gives 8.856 um against the limit of 10 um. The top
-outline is then
+which gives a die of 252.288 um by 45.90 um (11,580.0 um2) and 53.19%
+utilization after the floorplan stage of the first build at this outline.
 
-   W = 2 x 226.368 + 8.856 = 461.592 um
+*Channel.* The channel C between the west and east partitions is the first
+whole number of sites from 8.64 um at which the mirrored east copies have
+their M5 pins on the M5 tracks, which gives 8.856 um against the limit of
+10 um. The top width is then
 
-   H = 2 x 51.300 + 61.56 + 2 x 1.08 = 166.320 um
+   W = 2 Wp + C = 2 x 252.288 + 8.856 = 513.432 um
+
+*Spine.* With edge bands E of 1.08 um, the height is H = 2 Hp + S + 2 E. The
+ratio range gives H from W / 4.2 = 122.25 um to W / 3.8 = 135.11 um, and the
+die-area goal H <= 69,000 / W = 134.39 um, so the spine S lies between
+28.29 um and 40.43 um (34.40 um at 4 to 1). The spine is the tallest even
+number of rows within that range, so that its busiest cut has the most
+tracks and both spine edges carry VSS:
+
+   S = 148 rows x 0.27 um = 39.96 um
+
+   H = 2 x 45.90 + 39.96 + 2 x 1.08 = 133.92 um
+
+which gives 513.432 um by 133.92 um, 3.834 to 1 and 68,758.8 um2.
+
+*Cut bound.* The busiest north-south cut of the routed top uses at most 55%
+of the spine's M4 and M6 tracks (pitches 48 nm and 64 nm, 36.46 tracks per
+um together). Release 1.0's builds whose busiest routed cut used 56% or less
+of those tracks routed clean, and those at 79% to 92% left markers in those
+cuts. At 39.96 um the spine holds about 1,457 M4 and M6 tracks, so the bound
+is about 801 nets (``scripts/spine_cuts.tcl`` counts the tracks and the nets).
+Release 1.0 set the spine from the busiest cut at half of those tracks
+instead (61.56 um, 2.78 to 1). The floorplan check derives the top outline
+from the partition's die at the partition's floorplan stage, and fails on a
+ratio outside 3.8 to 4.2 or a die over 69,000 um2.
 
 6 Power Grid
 ============

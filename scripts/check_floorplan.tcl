@@ -36,6 +36,10 @@ set chain_limit       1500
 set pin_channel_min   4.0
 set plain_channel_max 10.0
 set layer_limit       [dict create vai_partition M6 vai_top M7]
+# The top's strip (specification, section 5.4) and its die-area goal
+set top_aspect_min    3.8
+set top_aspect_max    4.2
+set top_die_area_max  69000.0
 set power_layer_limit [dict create vai_partition M6 vai_top M9]
 
 set top_orientation {
@@ -661,17 +665,10 @@ check pins {
     expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}
   }]
   if {$level eq "vai_partition"} {
-    # All on the north edge, east of the last macro, where the lanes are
-    set inner 0
-    foreach inst $macros {
-      set inner [expr {max($inner, [[$inst getBBox] xMax])}]
-    }
+    # All on the north (spine) edge; their order is the pin-groups item's
     set band_west [[$block getDieArea] xMax]
     set band_east 0
     foreach bterm $ports {
-      if {[$bterm getSigType] in {POWER GROUND}} {
-        continue
-      }
       set edge [port_edge $bterm]
       dict incr sides $edge
       if {$edge ne "north"} {
@@ -681,12 +678,8 @@ check pins {
       set x [port_x $bterm]
       set band_west [expr {min($band_west, $x)}]
       set band_east [expr {max($band_east, $x)}]
-      if {$x <= $inner} {
-        lappend faults "[$bterm getName] west of the inner end"
-      }
     }
-    set detail [format "%d ports, band x %.2f to %.2f um, inner end from %.2f um" \
-      [llength $ports] [um $band_west] [um $band_east] [um $inner]]
+    set detail [format "%d ports, x %.2f to %.2f um" [llength $ports] [um $band_west] [um $band_east]]
   } else {
     # Rasterizer, clock and scan ports north, result port south
     set band [dict create north {} south {}]
@@ -771,16 +764,61 @@ check pin-groups {
     }
     lappend placed [list [port_x $bterm] $group]
   }
+  # The groups follow the partition's data flow west to east, and the
+  # clock is the easternmost pin, at the inner end
   set runs {}
-  foreach entry [lsort -integer -decreasing -index 0 $placed] {
+  foreach entry [lsort -integer -increasing -index 0 $placed] {
     if {[lindex $runs end] ne [lindex $entry 1]} {
       lappend runs [lindex $entry 1]
     }
   }
-  if {[llength $runs] != [llength [lsort -unique $runs]]} {
-    return [list 0 "interfaces interleave, east to west: [join $runs]"]
+  set wanted {write setup weight result control}
+  if {$runs ne $wanted} {
+    return [list 0 "west to east: [join $runs], not [join $wanted]"]
   }
-  return [list 1 "east to west: [join $runs]"]
+  set clk [$block findBTerm clk]
+  if {$clk eq "NULL"} {
+    return [list 0 "no clk port"]
+  }
+  set east [tcl::mathfunc::max {*}[lmap entry $placed {lindex $entry 0}]]
+  if {[port_x $clk] != $east} {
+    return [list 0 "west to east: [join $runs], but clk is not the easternmost pin"]
+  }
+  return [list 1 "west to east: [join $runs], clk easternmost"]
+}
+
+# The top's outline is a strip of 3.8 to 4.2 to 1 within its die-area goal.
+# At the top the die is measured; at the partition the top's own outline
+# derivation (its settings) is run on this partition's die.
+check top-outline {
+  set die [$block getDieArea]
+  if {$level eq "vai_top"} {
+    set width  [um [$die dx]]
+    set height [um [$die dy]]
+    set how    "die"
+  } else {
+    set child [interp create]
+    $child eval [list set project_dir $project_dir]
+    $child eval [list set partition_width [um [$die dx]]]
+    $child eval [list set partition_height [um [$die dy]]]
+    $child eval [list source $flow_dir/vai_top/settings.tcl]
+    set width  [$child eval {set die_width}]
+    set height [$child eval {set die_height}]
+    set spine  [$child eval {set spine_height}]
+    interp delete $child
+    set how    [format "derived from this %.3f x %.3f um partition, spine %.3f um" [um [$die dx]] [um [$die dy]] $spine]
+  }
+  set ratio [expr {$width / $height}]
+  set area  [expr {$width * $height}]
+  set detail [format "%s: %.3f x %.3f um, %.3f to 1, %.1f um2" $how $width $height $ratio $area]
+  set faults {}
+  if {$ratio < $top_aspect_min || $ratio > $top_aspect_max} {
+    lappend faults [format "ratio outside %.1f to %.1f" $top_aspect_min $top_aspect_max]
+  }
+  if {$area > $top_die_area_max} {
+    lappend faults [format "over %.0f um2" $top_die_area_max]
+  }
+  return [list [expr {![llength $faults]}] [string trimright "$detail. [summary $faults]" ". "]]
 }
 
 # ----------------------------------------------------------------------------

@@ -101,6 +101,9 @@ run_case wire-m7   wire-m7   "$placed" $check fail '^FAIL  layers '
 run_case strap-m7  strap-m7  "$placed" $check fail '^FAIL  layers '
 run_case non-scan  non-scan  "$placed" $check fail '^FAIL  scan-flops '
 
+# A spine of 40 rows makes the top's derived outline 4.9 to 1
+run_case top-ratio none "$placed" $check fail '^FAIL  top-outline ' SPINE_ROWS=40
+
 # Chains: open SI pins while the settings claim stitching, a good stitch,
 # and one chain of every flop
 run_case open-chains     none            "$placed" $check fail '^FAIL  scan-chains ' CHECK_SETTINGS="$stitched"

@@ -8,8 +8,8 @@
 #
 # A net crosses the cut at x when its pins lie on both sides of x. M7 is
 # vertical and M8 and M9 carry power, so every such net runs in the spine on
-# M2, M4 or M6, and the busiest cut must stay within half of the spine's M4
-# and M6 tracks. Cells that are not placed yet are left out, so on a
+# M2, M4 or M6, and the busiest cut must use at most 55% of the spine's M4
+# and M6 tracks (specification, section 5.4; CUT_FILL gives another share). Cells that are not placed yet are left out, so on a
 # floorplan the count is a lower bound from the ports and partition pins.
 
 proc env_or {name default} {
@@ -27,6 +27,7 @@ proc fail {message} {
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 set database    [file normalize [env_or CUT_DB $project_dir/build/vai_top/place.odb]]
 set step        [env_or CUT_STEP 10]
+set fill        [env_or CUT_FILL 0.55]
 set stage       [file rootname [file tail $database]]
 set report      [env_or CUT_REPORT [file join [file dirname $database] reports ${stage}_spine_cuts.rpt]]
 
@@ -35,6 +36,9 @@ if {![file exists $database]} {
 }
 if {![string is double -strict $step] || $step <= 0} {
   fail "CUT_STEP '$step' is not a positive number"
+}
+if {![string is double -strict $fill] || $fill <= 0 || $fill > 1} {
+  fail "CUT_FILL '$fill' is not a share between 0 and 1"
 }
 read_db $database
 set block [ord::get_db_block]
@@ -113,7 +117,7 @@ proc spine_only {x} {
 
 set m4_tracks [spine_tracks M4 $south_top $north_bottom]
 set m6_tracks [spine_tracks M6 $south_top $north_bottom]
-set capacity  [expr {($m4_tracks + $m6_tracks) / 2}]
+set capacity  [expr {int(floor($fill * ($m4_tracks + $m6_tracks)))}]
 
 # ----------------------------------------------------------------------------
 # Net spans
@@ -231,11 +235,12 @@ puts $handle [format "database       %s" $database]
 puts $handle [format "spine          y %.3f to %.3f um, %.3f um tall" \
   [ord::dbu_to_microns $south_top] [ord::dbu_to_microns $north_bottom] \
   [ord::dbu_to_microns [expr {$north_bottom - $south_top}]]]
-puts $handle [format "tracks         M4 %d, M6 %d, half of both %d" $m4_tracks $m6_tracks $capacity]
+puts $handle [format "tracks         M4 %d, M6 %d, %.0f%% of both %d" $m4_tracks $m6_tracks [expr {100 * $fill}] $capacity]
 puts $handle [format "nets           %d spanning, %d with unplaced cells, %d with no placed pair" \
   [llength $spans] $partial $unplaced]
-puts $handle [format "busiest cut    x %.3f um, %d nets, %.0f%% of the half-track capacity" \
-  [ord::dbu_to_microns $busiest_x] $busiest [expr {100.0 * $busiest / $capacity}]]
+puts $handle [format "busiest cut    x %.3f um, %d nets, %.0f%% of the bound, %.1f%% of the tracks" \
+  [ord::dbu_to_microns $busiest_x] $busiest [expr {100.0 * $busiest / $capacity}] \
+  [expr {100.0 * $busiest / ($m4_tracks + $m6_tracks)}]]
 puts $handle [format "               %d of them join units, partitions or ports" $busiest_between]
 puts $handle ""
 puts $handle [format "%10s %8s %8s %8s" "x_um" "nets" "pct" "joining"]
@@ -261,6 +266,6 @@ if {$partial} {
   puts "SPINE NOTE: $partial nets have cells that are not placed; their cuts are a lower bound"
 }
 if {$busiest > $capacity} {
-  fail "busiest cut carries $busiest nets, over the $capacity of half the M4 and M6 tracks"
+  fail "busiest cut carries $busiest nets, over the $capacity of [expr {100 * $fill}]% of the M4 and M6 tracks"
 }
 puts "SPINE PASS: busiest cut $busiest nets, capacity $capacity"

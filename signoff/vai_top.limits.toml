@@ -72,8 +72,10 @@ max    = 16.0
 figure = "bench_vertex_cycles"
 max    = 32.0
 
-# Outline at RTL freeze: two partition rows, the spine and the channel,
-# 461.592 um by 166.320 um
+# Outline of a strip about four times as long as it is tall: two flatter
+# partition rows of about 251.5 by 46.17 um, the channel, a spine of about
+# 33.5 um and the edge bands, about 511.9 by 128.0 um (65,500 um2) at
+# 4 to 1; the bound is the same width at 3.8 to 1
 [[goal]]
 figure = "die_area_um2"
-max    = 76773.0
+max    = 69000.0
