@@ -174,7 +174,14 @@ foreach net [$block getNets] {
     continue
   }
   set between [expr {[llength [lsort -unique $owners]] > 1}]
-  lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [$net getName] $between]
+  # The units a net joins, with the west and east partition pairs named
+  # as pairs
+  set joined [lsort -unique [lmap owner $owners {
+    regsub {^u_partition_(sw|nw)$} $owner {west pair} owner
+    regsub {^u_partition_(se|ne)$} $owner {east pair} owner
+    set owner
+  }]]
+  lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [$net getName] $between [join $joined " + "]]
 }
 if {![llength $spans]} {
   fail "no net has two placed pins"
@@ -228,6 +235,14 @@ foreach span $spans {
   }
 }
 set groups [lsort -integer -decreasing -stride 2 -index 1 $groups]
+set by_unit [dict create]
+foreach span $spans {
+  lassign $span low high name between joined
+  if {$low < $busiest_x && $busiest_x < $high} {
+    dict incr by_unit $joined
+  }
+}
+set by_unit [lsort -integer -decreasing -stride 2 -index 1 $by_unit]
 
 set handle [open $report w]
 set width_um [ord::dbu_to_microns [$die dx]]
@@ -253,6 +268,11 @@ for {set x $step} {$x < $width_um} {set x [expr {$x + $step}]} {
   } else {
     puts $handle [format "%10.1f %8d %8s %8d" $x $count "channel" $joining]
   }
+}
+puts $handle ""
+puts $handle "nets at the busiest cut, by the units they join (top: cells outside the units)"
+foreach {joined count} [lrange $by_unit 0 39] {
+  puts $handle [format "  %-64s %6d" $joined $count]
 }
 puts $handle ""
 puts $handle "nets at the busiest cut, by name"

@@ -85,6 +85,17 @@ foreach {unit span} $unit_regions {
 }
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# The regions hold the units during global placement only. The legalizer
+# keeps every cell outside a group out of a region, and the buffers that
+# repair adds here and in later stages join no group, so the regions go
+# before the first legalization and the units stay where they were placed.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 foreach buffer $port_buffers {
   $buffer setPlacementStatus PLACED
 }

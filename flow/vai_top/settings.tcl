@@ -227,7 +227,7 @@ set place_density      0.45
 
 # Units held to a span of the spine, {unit {x_from x_to}} in um, by an
 # inclusive region (place.tcl of this level)
-set unit_regions       {u_barycentric {0.0 150.0}}
+set unit_regions       {}
 set max_slvt_share     0.35
 set setup_margin_ps    0
 set hold_margin_ps     0
