@@ -115,67 +115,6 @@ proc place_edge_pins {edge layer pitch_tracks start direction groups straps {gap
   return $placed
 }
 
-# Place groups of ports along the north or south edge on the tracks of a
-# vertical layer, each group spread evenly over its own window {from to}
-# in um, west to east, with the strap spans kept clear. The ports of a
-# group keep the order in which they are listed, by bit within a bus.
-proc place_window_pins {edge layer pitch_tracks windows straps} {
-  set block [ord::get_db_block]
-  set tech  [[ord::get_db] getTech]
-  set grid  [$block findTrackGrid [$tech findLayer $layer]]
-  lassign [$grid getGridPatternX 0] origin count step
-  set origin [ord::dbu_to_microns $origin]
-  set step   [ord::dbu_to_microns $step]
-  set width  [ord::dbu_to_microns [[$tech findLayer $layer] getWidth]]
-  set die    [$block getDieArea]
-  set edge_at [ord::dbu_to_microns [expr {$edge eq "north" ? [$die yMax] : [$die yMin]}]]
-  set length [expr {4 * $step}]
-  set inward [expr {$edge eq "north" ? -$length / 2 : $length / 2}]
-
-  set placed 0
-  foreach {window group} $windows {
-    lassign $window from to
-    set names {}
-    foreach base $group {
-      set found [ports_of $base]
-      if {![llength $found]} {
-        error "pins: no port named $base"
-      }
-      lappend names {*}$found
-    }
-    # Free tracks of the window, then as many of them as there are ports,
-    # evenly spaced and at least pitch_tracks apart
-    set free {}
-    for {set track [expr {int(ceil(($from - $origin) / $step))}]} \
-        {$origin + $track * $step <= $to} {incr track} {
-      if {![in_strap_window [expr {$origin + $track * $step}] $straps [expr {4 * $step}]]} {
-        lappend free $track
-      }
-    }
-    set n [llength $names]
-    if {[llength $free] < $n * $pitch_tracks} {
-      error [format "pins: %d ports of {%s} do not fit x %.3f to %.3f um at %d tracks" \
-        $n $group $from $to $pitch_tracks]
-    }
-    set previous ""
-    for {set k 0} {$k < $n} {incr k} {
-      set index [expr {$n == 1 ? 0 : int(round($k * ([llength $free] - 1) / double($n - 1)))}]
-      set track [lindex $free $index]
-      if {$previous ne "" && $track - $previous < $pitch_tracks} {
-        error "pins: [lindex $names $k] lands [expr {$track - $previous}] tracks from its neighbour"
-      }
-      set previous $track
-      set along [expr {$origin + $track * $step}]
-      place_pin -pin_name [lindex $names $k] -layer $layer \
-        -location [list $along [expr {$edge_at + $inward}]] \
-        -pin_size [list $width $length] -force_to_die_boundary
-      incr placed
-    }
-    puts [format "pins: %-60s %3d ports over x %.3f to %.3f um" [join $group] $n $from $to]
-  }
-  return $placed
-}
-
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
@@ -218,14 +157,8 @@ if {![info exists die_width]} {
     set area [expr {$area + [master_area [$inst getMaster]]}]
   }
   set core_area   [expr {$area / $target_util}]
-  # A level that fixes its core rows keeps that height; otherwise the
-  # height follows the aspect ratio, rounded up to an even row count
-  if {[info exists core_rows]} {
-    set rows $core_rows
-  } else {
-    set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-    set rows        [expr {2 * int(ceil($core_height / $row_height / 2))}]
-  }
+  set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+  set rows        [expr {2 * int(ceil($core_height / $row_height / 2))}]
   set core_height [expr {$rows * $row_height}]
   set tap_width   [ord::dbu_to_microns [[[ord::get_db] findMaster $tap_cell] getWidth]]
   set core_width  [expr {$core_area / $core_height}]
@@ -233,12 +166,6 @@ if {![info exists die_width]} {
   set core_width  [expr {($area + $taps * $tap_width * $row_height) / $target_util / $core_height}]
   set die_width   [expr {$width_step * round($core_width / $width_step)}]
   set die_height  [expr {$core_height + 2 * $core_margin}]
-  # A die-area bound takes the widest step within it
-  if {[info exists die_area_max] && $die_width * $die_height > $die_area_max} {
-    set die_width [expr {$width_step * floor($die_area_max / $die_height / $width_step + 1e-9)}]
-  }
-  puts [format "floorplan: %d core rows, die %.3f x %.3f um, %.1f um2" \
-    $rows $die_width $die_height [expr {$die_width * $die_height}]]
 }
 
 initialize_floorplan -site $site \

@@ -19,7 +19,27 @@ load_stage final [list $corner]
 read_spef $build_dir/${design}_$corner.spef
 
 set code [dict get $corner_code $corner]
-write_timing_model -library_name ${design}_$code $views_dir/${design}_$code.lib
+if {[file exists $flow_dir/$level/views_settings.tcl]} {
+  source $flow_dir/$level/views_settings.tcl
+}
+if {[info exists input_transition_max_ps]} {
+  # The setup checks are taken at the upper input transition that the level
+  # above holds every data input to, and the hold checks, the arcs and the
+  # clock tree paths at an ideal transition (scripts/view_transition.py,
+  # which also puts that transition on every data input as its limit)
+  set work_dir $build_dir/views_work
+  file mkdir $work_dir
+  set ideal_lib $work_dir/${design}_$code.ideal.lib
+  set limit_lib $work_dir/${design}_$code.limit.lib
+  write_timing_model -library_name ${design}_$code $ideal_lib
+  set_input_transition $input_transition_max_ps [all_inputs -no_clocks]
+  write_timing_model -library_name ${design}_$code $limit_lib
+  puts [exec $::env(PYTHON_EXE) $project_dir/scripts/view_transition.py \
+    $ideal_lib $limit_lib $views_dir/${design}_$code.lib $input_transition_max_ps]
+  set_input_transition 0 [all_inputs -no_clocks]
+} else {
+  write_timing_model -library_name ${design}_$code $views_dir/${design}_$code.lib
+}
 
 # Mean clock arrival at the registers, from the clock pin
 # The view's clock tree paths give only the earliest and latest registers,

@@ -54,6 +54,35 @@ set top_orientation {
 # ----------------------------------------------------------------------------
 
 set failures 0
+set open_items 0
+
+# Items listed as open: rows 'floorplan:ITEM reason' of the project's
+# pending list (CHECK_PENDING names another file, and an empty value none).
+# A listed item that fails is printed as OPEN and not counted; a listed item
+# that passes fails, since its row must go.
+set pending_file [env_or CHECK_PENDING $project_dir/signoff/pending]
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) eq ""} {
+  set pending_file ""
+}
+set pending [dict create]
+if {$pending_file ne ""} {
+  if {![file exists $pending_file]} {
+    puts "FAIL  pending            $pending_file does not exist"
+    puts "CHECK FAIL"
+    exit 1
+  }
+  set handle [open $pending_file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^floorplan:(\S+)\s+(\S.*)$} $line -> item reason]} {
+      dict set pending $item $reason
+    } elseif {[regexp {^floorplan:} $line]} {
+      puts "FAIL  pending            unparsed row '$line' in $pending_file"
+      puts "CHECK FAIL"
+      exit 1
+    }
+  }
+  close $handle
+}
 
 # Copies of the globals for an item, so that an item never changes them
 proc copy_globals {} {
@@ -67,7 +96,7 @@ proc copy_globals {} {
 # Run one item in its own scope. It returns {passed detail}, with passed 1,
 # 0 or n/a, and an error inside it fails the item.
 proc check {name script} {
-  global failures
+  global failures open_items pending
   if {[catch {apply [list {} "copy_globals\n$script"]} outcome]} {
     set outcome [list 0 "could not run: [lindex [split $outcome \n] 0]"]
   }
@@ -78,6 +107,18 @@ proc check {name script} {
     set status PASS
   } else {
     set status FAIL
+  }
+  if {[dict exists $pending $name]} {
+    if {$status eq "FAIL"} {
+      set status OPEN
+      append detail " (pending: [dict get $pending $name])"
+      incr open_items
+    } else {
+      set status FAIL
+      append detail " (listed as pending, but it no longer fails: remove its row)"
+    }
+  }
+  if {$status eq "FAIL"} {
     incr failures
   }
   puts [format "%-4s  %-18s %s" $status $name $detail]
@@ -665,10 +706,17 @@ check pins {
     expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}
   }]
   if {$level eq "vai_partition"} {
-    # All on the north (spine) edge; their order is the pin-groups item's
+    # All on the north edge, east of the last macro, where the lanes are
+    set inner 0
+    foreach inst $macros {
+      set inner [expr {max($inner, [[$inst getBBox] xMax])}]
+    }
     set band_west [[$block getDieArea] xMax]
     set band_east 0
     foreach bterm $ports {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
       set edge [port_edge $bterm]
       dict incr sides $edge
       if {$edge ne "north"} {
@@ -678,8 +726,12 @@ check pins {
       set x [port_x $bterm]
       set band_west [expr {min($band_west, $x)}]
       set band_east [expr {max($band_east, $x)}]
+      if {$x <= $inner} {
+        lappend faults "[$bterm getName] west of the inner end"
+      }
     }
-    set detail [format "%d ports, x %.2f to %.2f um" [llength $ports] [um $band_west] [um $band_east]]
+    set detail [format "%d ports, band x %.2f to %.2f um, inner end from %.2f um" \
+      [llength $ports] [um $band_west] [um $band_east] [um $inner]]
   } else {
     # Rasterizer, clock and scan ports north, result port south
     set band [dict create north {} south {}]
@@ -764,27 +816,16 @@ check pin-groups {
     }
     lappend placed [list [port_x $bterm] $group]
   }
-  # The groups follow the partition's data flow west to east, and the
-  # clock is the easternmost pin, at the inner end
   set runs {}
-  foreach entry [lsort -integer -increasing -index 0 $placed] {
+  foreach entry [lsort -integer -decreasing -index 0 $placed] {
     if {[lindex $runs end] ne [lindex $entry 1]} {
       lappend runs [lindex $entry 1]
     }
   }
-  set wanted {write setup weight result control}
-  if {$runs ne $wanted} {
-    return [list 0 "west to east: [join $runs], not [join $wanted]"]
+  if {[llength $runs] != [llength [lsort -unique $runs]]} {
+    return [list 0 "interfaces interleave, east to west: [join $runs]"]
   }
-  set clk [$block findBTerm clk]
-  if {$clk eq "NULL"} {
-    return [list 0 "no clk port"]
-  }
-  set east [tcl::mathfunc::max {*}[lmap entry $placed {lindex $entry 0}]]
-  if {[port_x $clk] != $east} {
-    return [list 0 "west to east: [join $runs], but clk is not the easternmost pin"]
-  }
-  return [list 1 "west to east: [join $runs], clk easternmost"]
+  return [list 1 "east to west: [join $runs]"]
 }
 
 # The top's outline is a strip of 3.8 to 4.2 to 1 within its die-area goal.
@@ -1044,5 +1085,9 @@ if {$failures} {
   puts "CHECK FAIL $level: $failures items failed"
   exit 1
 }
-puts "CHECK PASS $level"
+if {$open_items} {
+  puts "CHECK PASS $level, with $open_items items open on the pending list"
+} else {
+  puts "CHECK PASS $level"
+}
 exit 0

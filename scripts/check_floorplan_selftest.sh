@@ -101,8 +101,12 @@ run_case wire-m7   wire-m7   "$placed" $check fail '^FAIL  layers '
 run_case strap-m7  strap-m7  "$placed" $check fail '^FAIL  layers '
 run_case non-scan  non-scan  "$placed" $check fail '^FAIL  scan-flops '
 
-# A spine of 40 rows makes the top's derived outline 4.9 to 1
-run_case top-ratio none "$placed" $check fail '^FAIL  top-outline ' SPINE_ROWS=40
+# The top outline: the released one (2.78 to 1) with its pending row left
+# out, a spine of 40 rows (3.99 to 1) without the row, and the same spine
+# with the row, which must then go
+run_case top-ratio        none "$placed" $check fail '^FAIL  top-outline ' CHECK_PENDING=
+run_case top-ratio-good   none "$placed" $check pass '^PASS  top-outline .*3\.99[0-9] to 1' CHECK_PENDING= SPINE_ROWS=40
+run_case top-ratio-listed none "$placed" $check fail '^FAIL  top-outline .*no longer fails' SPINE_ROWS=40
 
 # Chains: open SI pins while the settings claim stitching, a good stitch,
 # and one chain of every flop

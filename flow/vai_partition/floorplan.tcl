@@ -79,34 +79,30 @@ puts [format "floorplan: west units %.1f of %.1f um2, coefficient buffers at x %
 # The a0 and d1 buffers face across a channel, and the d2 buffer abuts the
 # d1 buffer with its pins facing the lanes
 lassign $coefs a0 d1 d2
-set coefs_start $x
 place_macro -macro_name [$a0 getName] -location [list $x $macro_y] -orientation MY
 set x [snap_up [expr {$x + [macro_width $a0] + $pin_channel}] $macro_x_step]
 place_macro -macro_name [$d1 getName] -location [list $x $macro_y] -orientation R0
 set x [snap_up [expr {$x + [macro_width $d1]}] $macro_x_step]
 place_macro -macro_name [$d2 getName] -location [list $x $macro_y] -orientation MY
-set coefs_end [expr {$x + [macro_width $d2]}]
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
-# All pins sit on the north (spine) edge, one group for each interface,
-# spread along the edge in the order of the data flow and each over the
-# units it serves: the write port over the banks, the setup port over the
-# setup units, the weight port over the coefficient buffers, the result
-# port over the lanes, and the clock, reset and scan at the inner end,
-# with the clock last.
-set control_start [expr {$core_east - $pin_inner_margin - $control_band}]
-set windows [list \
-  [list [expr {$core_west + $pin_inner_margin}] $banks_end] {wr_credit wr_valid wr_slot wr_attr wr_data} \
-  [list $banks_end $coefs_start]                 {setup_done setup_done_slot setup_valid setup_data} \
-  [list $coefs_start $coefs_end]                 {weight_valid weight_data} \
-  [list $coefs_end $control_start]               {result_valid result_data} \
-  [list $control_start [expr {$core_east - $pin_inner_margin}]] {scan_in scan_out scan_en rst_n clk}]
+# All pins sit on the north edge at the inner end, one group for each
+# interface, listed from the east end westwards. The clock sits between the
+# weight and setup groups.
+set pin_groups {
+  {result_valid result_data}
+  {weight_valid weight_data}
+  {clk rst_n scan_en scan_in scan_out}
+  {setup_valid setup_data setup_done setup_done_slot}
+  {wr_credit wr_valid wr_slot wr_attr wr_data}
+}
 
 set straps [strap_windows $strap_m5_offset $strap_m5_width $strap_m5_spacing $strap_m5_pitch]
-set placed [place_window_pins north $pin_layer $pin_pitch_tracks $windows $straps]
+set placed [place_edge_pins north $pin_layer $pin_pitch_tracks \
+  [expr {$core_east - $pin_inner_margin}] west $pin_groups $straps]
 if {$placed != [llength [[ord::get_db_block] getBTerms]]} {
   error "floorplan: $placed pins placed of [llength [[ord::get_db_block] getBTerms]]"
 }

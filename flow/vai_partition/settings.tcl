@@ -22,17 +22,11 @@ set abc_vts           {LVT}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline derived from the utilization target at a fixed height
-# (specification, section 5.4). 168 core rows and one row of margin at the
-# north and south edges give 170 rows, 45.90 um: the 42 um banks flush with
-# the outer edge, and 3.36 um of rows between them and the spine edge for
-# the routes from the pins to the banks. The even core row count keeps VSS
-# on both core edges. The width is the widest step within the die-area
-# goal. The margin rows keep the edge rails inside the die, where pdngen
-# keeps their vias.
+# Outline derived from the utilization target at the planned aspect ratio
+# (212 by 48 um). One row of margin at the north and south edges keeps the
+# edge rails inside the die, where pdngen keeps their vias.
 set target_util        0.53
-set core_rows          168
-set die_area_max       11613.0
+set aspect_ratio       4.42
 set core_margin        0.270
 
 # Macro keep-out and channel between facing pin edges. Units that work
@@ -45,8 +39,6 @@ set west_units         {u_write_buffer u_bank_arbiter u_setup u_coef_store u_res
 set pin_layer          M5
 set pin_pitch_tracks   2
 set pin_inner_margin   2.0
-# Width of the clock, reset and scan group at the inner end
-set control_band       4.0
 
 # ----------------------------------------------------------------------------
 # Routing layers

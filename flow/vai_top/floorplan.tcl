@@ -45,9 +45,8 @@ foreach {name x y orientation} $placements {
   puts [format "floorplan: %-15s %-4s at (%.3f, %.3f)" $name $orientation \
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
-puts [format "floorplan: die %.3f x %.3f um (%.1f um2, %.3f to 1), spine %.3f um (%d rows), channel %.3f um" \
-  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] \
-  $spine_height $spine_rows $channel_width]
+puts [format "floorplan: die %.3f x %.3f um, spine %.3f um (cells %.2f, cut %.2f), channel %.3f um" \
+  $die_width $die_height $spine_height $spine_by_cells $spine_by_cut $channel_width]
 
 # ----------------------------------------------------------------------------
 # Rows

@@ -61,41 +61,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $port_buffers] port buffers at their ports"
 
-# Units kept to a span of the spine (settings: unit_regions), each by an
-# inclusive region over the spine rows, so that other cells may share it
-set spine_low  $row_low
-set spine_high $row_high
-foreach {unit span} $unit_regions {
-  lassign $span x0 x1
-  set region [odb::dbRegion_create $block ${unit}_region]
-  odb::dbBox_create $region [ord::microns_to_dbu $x0] $spine_low [ord::microns_to_dbu $x1] $spine_high
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region ${unit}_group]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match "${unit}/*" [string map {\\ {}} [$inst getName]]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {!$members} {
-    error "place: no instance of $unit for its region"
-  }
-  puts [format "place: %d cells of %s held to x %.1f to %.1f um" $members $unit $x0 $x1]
-}
-
 global_placement -timing_driven -routability_driven -density $place_density
-
-# The regions hold the units during global placement only. The legalizer
-# keeps every cell outside a group out of a region, and the buffers that
-# repair adds here and in later stages join no group, so the regions go
-# before the first legalization and the units stay where they were placed.
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
 foreach buffer $port_buffers {
   $buffer setPlacementStatus PLACED
 }

@@ -83,18 +83,28 @@ set m5_offset          0.012
 set channel_min        8.640
 set channel_max        10.0
 
-# Spine height (specification, section 5.4): the tallest even number of
-# rows at which the die stays within its area goal and the outline at or
-# above the long end's ratio, so that the busiest cut has the most tracks.
-# An even row count keeps both spine edges on VSS. The busiest cut of the
-# routed top must use at most spine_cut_fill of the spine's M4 and M6
-# tracks (scripts/spine_cuts.tcl): release 1.0's builds routed clean at up
-# to 56% and left markers at 79 to 92%. SPINE_ROWS sets another height
-# for a trial.
-set die_area_max       69000.0
-set aspect_min         3.8
-set aspect_max         4.2
-set spine_cut_fill     0.55
+# Spine height, the larger of two bounds, rounded up to an even number of
+# rows so that both spine edges carry VSS:
+#   cells  placed top cells at spine_util over the strip's width, plus a
+#          halo at each edge
+#   cut    the busiest north-south cut at half of the M4 and M6 tracks
+# The cut figure is the busiest cut of the eighth build's final database,
+# 1,075 nets at x 215.9 um (scripts/spine_cuts.tcl), with 4% for a new
+# build. It is taken after routing, since the clock tree, the hold
+# buffers and the scan stitching add about 110 nets to that cut after
+# placement: the eighth build's placement (spine 55.62 um, from the
+# seventh build's placed 967 nets plus 4%) crossed it with 962 nets, 95%
+# of its 1,014 half-tracks, and its final database with 1,075, 106%
+# (runs/top_route.rst, section 10). At
+# 16.74 um the busiest cut carried 2,523 nets against 305 half-tracks and
+# global routing overflowed across the middle of the strip. At 27.0 um it
+# carried 905 against 492: global routing passed, but the detailed router
+# left 103 markers at the strap stacks of the cuts from x 200 to 260 um,
+# where the cuts carried 170% of their half-tracks, and its later
+# iterations did not clear them (runs/top_route.rst, section 8).
+set spine_util         0.60
+set spine_cell_area    4700.0
+set spine_cut_nets     1118
 set row_height         0.270
 set m4_pitch           0.048
 set m6_pitch           0.064
@@ -123,8 +133,11 @@ if {[info exists partition_width]} {
   }
 
   set die_width [expr {2 * $partition_width + $channel_width}]
-  set height_max [expr {min($die_area_max / $die_width, $die_width / $aspect_min)}]
-  set spine_rows [expr {2 * int(floor(($height_max - 2 * $partition_height - 2 * $edge_band) / $row_height / 2 + 1e-9))}]
+  set spine_by_cells [expr {$spine_cell_area / $spine_util / $die_width + 2 * $macro_halo}]
+  set spine_by_cut   [expr {$spine_cut_nets / (0.5 / $m4_pitch + 0.5 / $m6_pitch)}]
+  set spine_rows [expr {2 * int(ceil(max($spine_by_cells, $spine_by_cut) / $row_height / 2))}]
+  # SPINE_ROWS sets another height, for an outline trial or the outline
+  # check's self-test
   if {[info exists ::env(SPINE_ROWS)] && $::env(SPINE_ROWS) ne ""} {
     set spine_rows $::env(SPINE_ROWS)
   }
@@ -224,10 +237,6 @@ set cut_pitch_m8_m9    0.114
 # ----------------------------------------------------------------------------
 
 set place_density      0.45
-
-# Units held to a span of the spine, {unit {x_from x_to}} in um, by an
-# inclusive region (place.tcl of this level)
-set unit_regions       {}
 set max_slvt_share     0.35
 set setup_margin_ps    0
 set hold_margin_ps     0

@@ -20,9 +20,6 @@ PROJECT_DIR = Path(__file__).resolve().parent.parent.parent
 SCRIPT = PROJECT_DIR / "scripts" / "budget_views.py"
 DESIGN = "vai_partition"
 
-# Setup allowance that the script adds, in ps
-SETUP_ALLOWANCE = 40.0
-
 # One input check pair per pin, the scalar form that write_timing_model
 # writes: (pin, hold rise, hold fall, setup rise, setup fall)
 PINS = [("rst_n", 50.0, 49.0, -31.0, -24.0),
@@ -64,12 +61,12 @@ BUDGET = {
     ("shift", "ff"): {"rst_n": (9690.0, 35.0), "wr_data": (9560.0, 44.0)},
 }
 # Expected offsets (setup, hold): worst over modes, shift less 9,000 ps,
-# setup plus the allowance
+# with nothing added
 EXPECTED = {
-    ("rst_n", "ss"): (520.0 + SETUP_ALLOWANCE, 45.0),
-    ("wr_data", "ss"): (400.0 + SETUP_ALLOWANCE, 60.0),
-    ("rst_n", "ff"): (700.0 + SETUP_ALLOWANCE, 35.0),
-    ("wr_data", "ff"): (560.0 + SETUP_ALLOWANCE, 48.0),
+    ("rst_n", "ss"): (520.0, 45.0),
+    ("wr_data", "ss"): (400.0, 60.0),
+    ("rst_n", "ff"): (700.0, 35.0),
+    ("wr_data", "ff"): (560.0, 48.0),
 }
 
 
