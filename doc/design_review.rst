@@ -14,7 +14,8 @@ and again for the write fence when the interface was fixed. Each finding up to
 DR-9 was accepted and fixed in the plan or the interface. DR-10 to DR-13 are
 later cases worked through the plan. The design as built already met each of
 them, so the fix is the rule that the interface and the specification now
-state, and the directed test that shows it. The following table gives
+state, and the directed test that shows it. DR-14 to DR-17 come from a
+review of the plan's revised outline after release 1.0. The following table gives
 the failing case, its severity, the fix and what covers it. Test names are
 runs of the top-level testbench (``+test=NAME``).
 
@@ -164,6 +165,56 @@ runs of the top-level testbench (``+test=NAME``).
        first-submitted vertex in ``first``.
      - ``qualifiers`` (both conventions and every ``first`` value, on three
        slots whose flat words all differ)
+
+   * - DR-14
+     - The thinner spine of the strip outline assumes a busiest cut that
+       falls with the spine's height. Release 1.0's busiest cut lay in the
+       partitions' pin bands at their inner ends and hardly fell with the
+       height, and builds above 79% of the M4 and M6 tracks left markers.
+     - critical
+     - The cut bound is at most 55% of the spine's M4 and M6 tracks at the
+       busiest cut of the routed top, and the cut is to be lowered by
+       arrangement and shown by a trial of the top before the outline is
+       fixed.
+     - The outline trial (``runs/outline_trial.rst``): three arrangements at
+       the strip outline placed their busiest cut at 859, 1,019 and 1,065
+       nets against the bound of 801, so the outline stays release 1.0's and
+       stands open; ``scripts/spine_cuts.tcl`` on each release's final
+       database
+   * - DR-15
+     - Budget views that take both checks at one upper input transition T
+       add pin-to-register delay at FF that a fast pin does not have, and so
+       are optimistic for hold.
+     - high
+     - The views take each data input's setup check at T = 250 ps and its
+       hold check at an ideal transition, and carry T as each data input's
+       maximum transition; the top holds every partition input to at most T
+       at SS, and the 40 ps setup allowance goes (specification, section 7).
+     - The release step ``input_transitions`` (a bar at T in every
+       instance), the sign-off electrical check at the partition pins, the
+       per-instance slack table, and ``tests/view_transition`` for the view
+       merge
+   * - DR-16
+     - Closing a new outline against release 1.0's rebudgeted constraint set
+       and rebudgeting that set again would give a third version of it.
+     - medium
+     - A new outline's set is rebudgeted once from its own flat run, starting
+       from the first set, and the hand-off keeps those two versions and the
+       table.
+     - Not exercised, since the outline was not rebuilt. The released set,
+       rebudgeted once from the first set on this outline, stands; the
+       hand-off (``make handoff``) keeps both versions and the table.
+   * - DR-17
+     - The plan's height bound and usable ratio range were misstated: at 4 to
+       1 a partition of 169 or 168 rows gives a die over the goal then
+       planned.
+     - medium
+     - The partition height is at least 45.90 um (170 rows) and the die-area
+       goal lies at the 3.8 to 1 end (at most 69,000 um2). This project's
+       derivation (specification, section 5.5) takes 45.90 um and gives a
+       spine of 28.29 to 40.43 um.
+     - The top's die-area goal (open) and the floorplan check's top-outline
+       item (open on the released outline; three self-test cases)
 
 2 Open Points
 =============

@@ -272,12 +272,15 @@ latch where it crosses between levels.
 -------
 
 The top outline is 461.592 um by 166.320 um, an aspect ratio of 2.78 to 1,
-between the rasterizer to the north and the register file to the south. It is
+against the strip of 3.8 to 4.2 to 1 that the block is specified as; the
+strip outline was tried and missed the spine's cut bound (section 5.5).
+The outline lies between the rasterizer to the north and the register file
+to the south. It is
 two partitions wide with the channel between them, and two partitions high
 with the spine between them and an edge band of 1.08 um at the north and
 south edges. The spine is 61.56 um tall, more than a third of the height,
-because the busiest cut across it may use no more than half of the M4 and M6
-tracks (section 5.4). The regions are given in the following table (top
+because it was sized for the busiest cut across it to use no more than half
+of the M4 and M6 tracks (section 5.4). The regions are given in the following table (top
 frame, origin at the south-west corner, in um).
 
 ==================== =========================================== ===========
@@ -359,9 +362,55 @@ at both levels.
 5.4 Outline sizes
 -----------------
 
-The top outline is a strip of 3.8 to 4.2 to 1 within a die of at most
-69,000 um2, and the partition die is at most 11,613 um2. The outline is
-derived in the following order.
+The partition outline is set from 53% utilization, counted as standard-cell
+area (taps and scan flip-flops included) plus macro area over core area after
+the floorplan stage. The macro area is 4 x 351.1 + 3 x 234.1 = 2,106.7 um2.
+After the floorplan stage of the fourth build the partition holds 28,359
+standard cells of 3,921.5 um2 and 2,040 taps of 59.5 um2, so the core is
+
+   A = (3,921.5 + 59.5 + 2,106.7) / 0.53 = 11,486 um2
+
+The floorplan stage keeps the planned aspect ratio of 4.42 and rounds the
+core to whole sites and rows, 226.368 um by 50.760 um (52.98%). One row of
+margin at the north and south edges gives a die of 226.368 um by 51.300 um.
+
+The spine height S was set as the larger of the height that the top's cells
+need and the height whose M4 and M6 tracks (pitches 48 nm and 64 nm, 36.46
+tracks per um together) carry the nets of the busiest east-west cut at no
+more than half their number:
+
+   S >= 2 N_cut / 36.46 um
+
+The cut is taken on a routed die, because the clock tree, the hold buffers
+and the scan stitching add about 110 nets to it after placement. N_cut is
+1,118, the eighth build's busiest cut on its final database (1,075 nets) with
+4% added for a new build, which gives 61.33 um. The cells need 18.05 um
+(4,700 um2 at 60% over the die width, with a halo of 0.54 um at each edge).
+S is rounded up to an even number of rows of 0.27 um, so that both spine
+edges carry VSS, which gives 61.56 um (228 rows). On the eleventh build's
+final database the busiest cut carries 1,056 nets against 1,122 half-tracks
+(94%), which is 47.0% of the spine's 2,245 M4 and M6 tracks. The bound that
+the block is now held to is at most 55% of those tracks at the busiest cut of
+the routed top, the fill at which builds routed clean (section 5.5); the
+release 1.0 outline meets it.
+
+The channel C between the west and east partitions is the first whole number
+of sites from 8.64 um at which the mirrored east copies have their M5 pins on
+the M5 tracks, which gives 8.856 um against the limit of 10 um. The top
+outline is then
+
+   W = 2 x 226.368 + 8.856 = 461.592 um
+
+   H = 2 x 51.300 + 61.56 + 2 x 1.08 = 166.320 um
+
+5.5 Strip outline
+-----------------
+
+The top outline is specified as a strip of 3.8 to 4.2 to 1 within a die of
+at most 69,000 um2, with a partition die of at most 11,613 um2. The strip
+outline is derived in the following order. It was tried and not built: the
+block keeps the outline of section 5.4, for the reason given at the end of
+this section.
 
 *Partition core.* The partition outline is set from 53% utilization, counted
 as standard-cell area (taps and scan flip-flops included) plus macro area over
@@ -389,7 +438,7 @@ multiple of the site and of the M5, M6 and M7 pitches) whose die stays within
    Wp = 1.728 x floor(11,613 / 45.90 / 1.728) = 252.288 um
 
 which gives a die of 252.288 um by 45.90 um (11,580.0 um2) and 53.19%
-utilization after the floorplan stage of the first build at this outline.
+utilization after the floorplan stage of the outline trial.
 
 *Channel.* The channel C between the west and east partitions is the first
 whole number of sites from 8.64 um at which the mirrored east copies have
@@ -416,11 +465,25 @@ of the spine's M4 and M6 tracks (pitches 48 nm and 64 nm, 36.46 tracks per
 um together). Release 1.0's builds whose busiest routed cut used 56% or less
 of those tracks routed clean, and those at 79% to 92% left markers in those
 cuts. At 39.96 um the spine holds about 1,457 M4 and M6 tracks, so the bound
-is about 801 nets (``scripts/spine_cuts.tcl`` counts the tracks and the nets).
-Release 1.0 set the spine from the busiest cut at half of those tracks
-instead (61.56 um, 2.78 to 1). The floorplan check derives the top outline
-from the partition's die at the partition's floorplan stage, and fails on a
-ratio outside 3.8 to 4.2 or a die over 69,000 um2.
+is 801 nets (``scripts/spine_cuts.tcl`` counts the tracks and the nets).
+
+*Trial.* The top was placed at this outline with partition abstracts of the
+new shape, the partition pins spread along the spine edge in the order of
+the data flow, in three arrangements (``runs/outline_trial.rst``). The
+busiest cut came to 859, 1,019 and 1,065 nets at placement, over the bound
+of 801 before the clock tree, the hold buffers and the scan stitching add
+about 110 nets to it. The partition buses (the shared write bus, a copy of
+the weight bus, each pair's setup commands and results, about 520 nets) meet
+at every cut near the inner ends, since the units that they serve stand at
+the middle of the strip under the rasterizer and result ports, and the
+barycentric unit, whose own nets are 315 of the 859, takes its interface
+with it wherever it is held. The outline therefore stays that of section
+5.4, and the top's die-area goal stands open.
+
+The floorplan check derives the top outline from the partition's die at the
+partition's floorplan stage and fails on a ratio outside 3.8 to 4.2 or a die
+over 69,000 um2. On the release 1.0 outline that item is open, with the
+cause above, on the project's pending list.
 
 6 Power Grid
 ============
@@ -460,12 +523,29 @@ holds every partition port of every instance to it.
 The top holds its own side of each boundary path to that budget. Its clock
 tree and routing stages repair against budget views of the partition: the
 partition's timing views with each input's setup and hold check raised by
-the port's budget slack at that corner, the worst over both modes, and
-setup by 40 ps more for the views' error at slow input transitions. The
+the port's budget slack at that corner, the worst over both modes. The
 top's sign-off, its ECO round and its reports read the partition's own
 views. Output ports are not held this way, since one clock-to-output arc
 serves both the latest and the earliest arrival; the final flat run checks
 them.
+
+The partition's views take the setup check of every data input (every input
+but the clock) at an upper input transition T = 250 ps, below the kit's
+maximum of 320 ps, and give each data input T as its maximum transition, so
+that the top repairs every partition input to at most T and the sign-off
+electrical check judges it at every corner. Their hold checks, clock-to-output
+arcs and clock tree paths stay at an ideal input transition, the fastest
+edge the top can give, because a slower assumed edge adds pin-to-register
+delay that a fast pin does not have and would relax hold. Each corner's
+view is written from two timing models of the routed partition in one
+session, one with every data input at T and one ideal, and the setup values
+are taken from the first (``scripts/view_transition.py``). On the release
+1.0 partition the setup checks at T lie 30.0 to 62.8 ps above the ideal ones
+at SS (53.1 ps on average), and 25.4 to 49.0 ps at FF. Release 1.0's views
+took both checks at an ideal transition, and the budget views added 40 ps
+to each setup check instead; that allowance is gone. The release step
+``input_transitions`` fails on any partition input above T at SS in any
+instance.
 
 8 Verification
 ==============

@@ -36,7 +36,7 @@ set chain_limit       1500
 set pin_channel_min   4.0
 set plain_channel_max 10.0
 set layer_limit       [dict create vai_partition M6 vai_top M7]
-# The top's strip (specification, section 5.4) and its die-area goal
+# The top's strip (specification, section 5.5) and its die-area goal
 set top_aspect_min    3.8
 set top_aspect_max    4.2
 set top_die_area_max  69000.0

@@ -14,6 +14,7 @@ cd "$(dirname "$0")/.."
 
 out=build/release
 jobs=${RELEASE_JOBS:-8}
+release_name=${RELEASE_NAME:-release 1.1}
 mkdir -p "$out"
 rm -f "$out"/*.status
 
@@ -66,16 +67,24 @@ for level in vai_partition vai_top; do
   step "xprop_$level" 30 tests/xprop/run.sh $level build/$level/final.v
 done
 openroad_step utilization scripts/utilization.tcl LEVEL=vai_partition
+# The partition input transitions are a bar at the views' T; the bar is
+# also run at 1 ps, where it must fail
 openroad_step input_transitions scripts/input_transitions.tcl LEVEL=vai_top STAGE=final \
   OUT=$out/partition_input_transitions.txt
+step input_transitions_selftest 20 sh -c "if env LEVEL=vai_top STAGE=final OUT=$out/transitions_at_1ps.txt LIMIT=1 \
+    openroad -exit -no_splash -no_init -threads 4 scripts/input_transitions.tcl > $out/transitions_at_1ps.out 2>&1; then \
+    echo 'TRANSITIONS SELFTEST FAIL: the bar passed at 1 ps'; exit 1; fi; \
+  grep '^TRANSITIONS FAIL: [0-9]* partition input pins above T = 1 ps' $out/transitions_at_1ps.out \
+  && echo 'TRANSITIONS SELFTEST PASS'"
+openroad_step spine_cuts scripts/spine_cuts.tcl CUT_DB=build/vai_top/final.odb CUT_REPORT=$out/spine_cuts.txt
 openroad_step spine_utilization scripts/spine_utilization.tcl LEVEL=vai_top STAGE=final \
   OUT=$out/spine_utilization.txt
 step latency 20 env LATENCY_BUILD=$out/latency tests/latency/run.sh
 step flat_timing 60 scripts/flat_timing.sh final
-step slack_table 5 python3 scripts/slack_table.py build/flat_timing/final "final flat run of release 1.0" \
+step slack_table 5 python3 scripts/slack_table.py build/flat_timing/final "final flat run of $release_name" \
   "$out/per_instance.txt"
 step slack_table_selftest 5 env SLACK_TABLE_BUILD=$out/slack_table_selftest tests/slack_table/run.sh
-step flat_paths 5 python3 scripts/flat_paths.py build/flat_timing/final "final flat run of release 1.0" \
+step flat_paths 5 python3 scripts/flat_paths.py build/flat_timing/final "final flat run of $release_name" \
   "$out/flat_paths.txt"
 
 # Partition drop fed where the top's M7 straps land. The committed feed
@@ -115,7 +124,7 @@ for status in "$out"/*.status; do
   fi
 done
 echo
-grep -H -E '^(SIGNOFF |CHECK |LATENCY |SCAN |XPROP |FLAT |REBUDGET |UTILIZATION |VT |IRSUM |feed: |TRANSITIONS |SPINE UTILIZATION )' "$out"/*.log 2>/dev/null \
+grep -H -E '^(SIGNOFF |CHECK |LATENCY |SCAN |XPROP |FLAT |REBUDGET |UTILIZATION |VT |IRSUM |feed: |TRANSITIONS |SPINE |SPINE UTILIZATION )' "$out"/*.log 2>/dev/null \
   | sed -E 's|^[^:]*/([a-z_]+)\.log:|  \1: |'
 echo "release: $passed passed, $failed failed"
 [ $failed -eq 0 ]
