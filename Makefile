@@ -43,7 +43,7 @@ PLACE_FROM   := $(if $(call hook,place),pdn,global_place)
 PLACE_IN     := $(COMMON) $(PLACE_SCRIPT) flow/layout_image.py $(SDC) $(BLOCKS) $(BUILD)/$(PLACE_FROM).odb
 STITCH_IN    := $(COMMON) flow/stitch.tcl $(BUILD)/place.odb
 CTS_IN       := $(COMMON) flow/cts.tcl $(call hook,cts) $(SDC) $(BLOCKS) $(BUILD)/stitch.odb
-ROUTE_IN     := $(COMMON) flow/route.tcl $(SDC) $(BLOCKS) $(BUILD)/cts.odb
+ROUTE_IN     := $(COMMON) flow/route.tcl $(call hook,route_settings) $(SDC) $(BLOCKS) $(BUILD)/cts.odb
 FINISH_IN    := $(COMMON) flow/finish.tcl $(wildcard flow/gds/*) $(BLOCKS) $(BLOCK_GDS) $(BUILD)/eco.odb
 VIEWS_IN     := $(COMMON) flow/views.tcl scripts/view_transition.py $(call hook,views_settings) $(SDC) $(BLOCKS) \
                 $(BUILD)/final.odb

@@ -90,6 +90,9 @@ check_antennas -report_file $reports/route_antennas_global.rpt
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_clock_layer
 # A level may bound the router's iterations, so that a run that stops
 # converging still ends with a routed database and its markers
+if {[file exists $flow_dir/$level/route_settings.tcl]} {
+  source $flow_dir/$level/route_settings.tcl
+}
 set route_limit {}
 if {[info exists route_end_iteration]} {
   set route_limit [list -droute_end_iter $route_end_iteration]

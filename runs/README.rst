@@ -25,6 +25,41 @@ described in the record and section named in the last column.
      - Area
      - Record
    * - 2026-12-25
+     - vai_top
+     - outline trial C at 513.432 x 133.920 um, barycentric unit held to
+       x 275 to 420 um in global placement: busiest cut 1,065 nets against
+       801
+     - -81.2 (global route)
+     - -3,888.9
+     - -
+     - 0
+     - -
+     - 513.432 x 133.920 um
+     - outline_trial.rst, 2
+   * - 2026-12-25
+     - vai_top
+     - outline trial B, barycentric unit held to x 0 to 180 um: busiest
+       cut 1,019 nets against 801
+     - +15.8 (global route)
+     - 0
+     - -
+     - 0
+     - -
+     - 513.432 x 133.920 um
+     - outline_trial.rst, 2
+   * - 2026-12-25
+     - vai_top
+     - outline trial A, partition pins in data-flow order, top placed
+       freely: busiest cut 859 nets against 801; the outline stays
+       release 1.0's
+     - +52.2 (global route)
+     - 0
+     - -
+     - 0
+     - -
+     - 513.432 x 133.920 um
+     - outline_trial.rst, 2
+   * - 2026-12-25
      - both
      - release 1.0 from an empty build folder, ``make signoff`` and
        ``make handoff``: 22 of 22 release steps, SIGNOFF PASS at both

@@ -188,15 +188,8 @@ set route_adjustments  {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15}
 # the limits, for the detailed router's detours (cts.tcl of this level)
 set design_repair_margin_pct 20
 
-# The detailed router stops after its sixth iteration (0 to 5). Its
-# iterations over the whole die take 4 to 20 minutes here. Below some 100
-# markers it turns to its guides-tiles mode, whose workers span the merged
-# global-route guides of the marked nets, and at this level one worker
-# then ran alone for 72 to 94 minutes an iteration. The
-# fifth build reached that mode at its tenth iteration and the sixth at
-# its seventh. The markers left go to the ECO round, and a run that has not
-# converged still leaves a routed database and every later stage.
-set route_end_iteration 5
+# The detailed router's iteration bound is in route_settings.tcl, which
+# only the routing stage reads
 
 # ----------------------------------------------------------------------------
 # Power grid
