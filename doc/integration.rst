@@ -332,21 +332,29 @@ of the four instances in both modes, setup at SS and hold at FF, with the
 budget's slack, the flat slack and their difference. In the release run's
 final flat run every port meets its budget, the closest by 2.2 ps (hold of ``weight_data`` at FF in ``u_partition_se``).
 
-The partition's views state the input transition that they hold at. Each
-data input (every input but ``clk``) has a maximum transition T = 250 ps,
-below the kit's 320 ps, and its setup check is taken at T, so that a level
-above that drives the input at or below T meets the setup that the
-partition's paths need. The hold checks, the clock-to-output arcs and the
-clock tree paths are taken at an ideal input transition, the fastest edge a
-driver can give, since a slower assumed edge would add pin-to-register delay
-that a fast pin does not have. On release 1.0's partition the setup checks
-at T lie 30.0 to 62.8 ps above the ideal ones at SS. A chip flow that times
-the partition by its views must hold every partition data input at or below
-T; the sign-off electrical check judges the partition pins against it at
-every corner, and the release step ``input_transitions`` fails on any pin
-above T at SS (``runs/partition_input_transitions.txt``). The budget views
-carry the same T, with each input check raised by the port's budget slack
-alone.
+Release 1.0's partition views take every input check at an ideal
+transition and carry no maximum transition at the inputs, while its top
+drives 564 of the 1,300 partition input pins above 200 ps at SS and 33
+above the kit's 320 ps, the worst 372.2 ps at ``u_partition_sw/wr_data[57]``
+(``runs/partition_input_transitions.txt``); timing with the partitions
+then rests on the flat run.
+
+The flow after release 1.0 writes views that state the input transition
+they hold at, for the next release. Each data input (every input but
+``clk``) has a maximum transition T = 250 ps, below the kit's 320 ps, and
+its setup check is taken at T, so that a level above that drives the input
+at or below T meets the setup that the partition's paths need. The hold
+checks, the clock-to-output arcs and the clock tree paths are taken at an
+ideal input transition, the fastest edge a driver can give, since a slower
+assumed edge would add pin-to-register delay that a fast pin does not have.
+On release 1.0's partition the setup checks at T lie 30.0 to 62.8 ps above
+the ideal ones at SS. A chip flow that times the partition by such views
+must hold every partition data input at or below T; the sign-off
+electrical check judges the partition pins against it at every corner, and
+the release step ``input_transitions`` fails on any pin above T at SS. The
+budget views carry the same T, with each input check raised by the port's
+budget slack alone. The twelfth build's top drives every partition input
+at 190.9 ps or less at SS (``runs/top_route.rst``, section 14).
 
 The top's Liberty views are a timing abstract for chip integration, written
 from the functional constraints with ``scan_en`` at 0. For each corner they
@@ -387,6 +395,7 @@ The following were not checked.
 - The drop is static, with ideal supplies at the bump feed points, and
   the two levels are analysed apart and summed. No dynamic drop and no
   package or bump resistance were analysed.
+- The maximum transition at release 1.0's partition inputs (section 8).
 - No electromigration or current density limit was judged on the grid or
   on signal wires.
 - No signal integrity analysis was run. Crosstalk delay and noise are not

@@ -22,6 +22,11 @@ set eco_route_end_iteration 3
 # build's routing stage ended with no marker, +48.6 ps of setup at SS and
 # +5.1 ps of hold at FF on its own extraction (both modes); a round that
 # aimed at 6 ps added three hold buffers and ended its four iterations with
-# 15 markers. The round's target is therefore 5 ps here, against the
-# level's 6 ps, and the flat run shows the hold at each partition port.
-set eco_hold_margin_ps 5
+# 15 markers. The round's target was therefore 5 ps, against the level's
+# 6 ps. In the twelfth build (views with the input transition limit) three
+# port paths into the ingress skid registers lay at +0.08 to +5 ps after
+# routing; at 5 ps the round added three hold buffers and its router began
+# with 300 markers (runs/top_route.rst, section 14). The round's target is
+# now 0 ps: it repairs hold misses only, and the flat run and the sign-off
+# slack show the hold left at those paths.
+set eco_hold_margin_ps 0
