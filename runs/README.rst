@@ -24,6 +24,19 @@ described in the record and section named in the last column.
      - DRC
      - Area
      - Record
+   * - 2026-12-26
+     - vai_top
+     - twelfth build against partition views with T = 250 ps on release
+       1.0's partition, sign-off: SIGNOFF OPEN (die-area goal only); every
+       partition input at most 190.9 ps; flat timing: REBUDGET FAIL on
+       three ports, no negative slack
+     - +55.5 (sign-off)
+     - 0
+     - +1.6 (FF, sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 461.592 x 166.320 um
+     - top_route.rst, 14
    * - 2026-12-25
      - vai_top
      - outline trial C at 513.432 x 133.920 um, barycentric unit held to
