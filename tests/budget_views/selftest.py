@@ -27,22 +27,15 @@ PINS = [("rst_n", 50.0, 49.0, -31.0, -24.0),
         ("wr_data[0]", 90.0, 92.0, -70.0, -66.0)]
 
 
-# The output's clock-to-output arc: (table, value)
-ARC = [("cell_rise", 205.0), ("rise_transition", 17.0), ("cell_fall", 203.0), ("fall_transition", 15.0)]
-
-
-def view(corner, time_unit="1ps", pins=PINS, drop_setup=None, arc=ARC):
+def view(corner, time_unit="1ps", pins=PINS, drop_setup=None):
     lines = ['library("%s_%s") {' % (DESIGN, corner),
              f'  time_unit                      : "{time_unit}";',
              '  cell("%s") {' % DESIGN,
              '    pin("clk") {', '      direction : input;', '      clock : true;', '    }',
              '    pin("result_valid") {', '      direction : output;', '      timing() {',
-             '        related_pin : "clk";', '        timing_type : rising_edge;']
-    for name, value in arc:
-        lines += [f'        {name}(template_1) {{',
-                  '          index_1("1.44000,  2.88000");',
-                  f'          values("{value:.5f},{value + 4:.5f}");', '        }']
-    lines += ['      }', '    }']
+             '        related_pin : "clk";', '        timing_type : rising_edge;',
+             '        cell_rise(scalar) {', '          values("205.00000");', '        }',
+             '      }', '    }']
     for name, hold_rise, hold_fall, setup_rise, setup_fall in pins:
         lines += ['    pin("%s") {' % name, '      direction : input;']
         checks = [("hold_rising", hold_rise, hold_fall)]
@@ -68,23 +61,19 @@ BUDGET = {
     ("shift", "ff"): {"rst_n": (9690.0, 35.0), "wr_data": (9560.0, 44.0)},
 }
 # Expected offsets (setup, hold): worst over modes, shift less 9,000 ps,
-# plus the script's margin of 10 ps
+# with nothing added
 EXPECTED = {
-    ("rst_n", "ss"): (530.0, 55.0),
-    ("wr_data", "ss"): (410.0, 70.0),
-    ("rst_n", "ff"): (710.0, 45.0),
-    ("wr_data", "ff"): (570.0, 58.0),
+    ("rst_n", "ss"): (520.0, 45.0),
+    ("wr_data", "ss"): (400.0, 60.0),
+    ("rst_n", "ff"): (700.0, 35.0),
+    ("wr_data", "ff"): (560.0, 48.0),
 }
-# The output's setup budget is 300 ps in func and far below in shift, so
-# its SS arcs rise by 310 ps; the FF arcs and the transitions stay
-OUTPUT_SETUP = {"SS": 310.0, "FF": 0.0}
 
 
-def table(rows, output=True):
+def table(rows):
     lines = ["# made-up budget table"]
     lines.append(f"{'clk':16} input  {'-':>10} {'-':>10}")
-    if output:
-        lines.append(f"{'result_valid':16} output {'300.0':>10} {'20.0':>10}")
+    lines.append(f"{'result_valid':16} output {'300.0':>10} {'20.0':>10}")
     for port, (setup, hold) in rows.items():
         lines.append(f"{port:16} input  {setup:10.1f} {hold:10.1f}")
     return "\n".join(lines) + "\n"
@@ -111,9 +100,9 @@ def setup_case(folder, changes):
 
 
 def checks(path):
-    """(pin, timing type or arc table) -> list of values of a written view."""
+    """(pin, timing type) -> list of constraint values of a written view."""
     found = {}
-    pin = kind = name = None
+    pin = kind = None
     for line in path.read_text().splitlines():
         match = re.match(r'^\s*pin\("([^"]+)"\)', line)
         if match:
@@ -121,14 +110,9 @@ def checks(path):
         match = re.match(r"^\s*timing_type\s*:\s*(\w+)", line)
         if match:
             kind = match.group(1)
-        match = re.match(r"^\s*(\w+)\s*\(template_1\)", line)
-        if match:
-            name = match.group(1)
         match = re.match(r'^\s*values\("([^"]*)"\)', line)
         if match and kind in ("setup_rising", "hold_rising"):
             found.setdefault((pin, kind), []).append(float(match.group(1)))
-        elif match and kind == "rising_edge":
-            found[(pin, name)] = [float(value) for value in match.group(1).split(",")]
     return found
 
 
@@ -145,13 +129,9 @@ def check_offsets(out):
                 got = found.get((name, kind))
                 if got is None or any(abs(a - b) > 1e-6 for a, b in zip(got, values)) or len(got) != 2:
                     errors.append(f"{code} {name} {kind}: {got}, expected {values}")
-        # The output's delays rise at SS only, its transitions never
-        for name, value in ARC:
-            offset = OUTPUT_SETUP[code] if name.startswith("cell_") else 0.0
-            want = [value + offset, value + 4 + offset]
-            got = found.get(("result_valid", name))
-            if got is None or len(got) != 2 or any(abs(a - b) > 1e-6 for a, b in zip(got, want)):
-                errors.append(f"{code} result_valid {name}: {got}, expected {want}")
+        # The output arc stays as it was
+        if not re.search(r'values\("205\.00000"\)', (out / f"{DESIGN}_{code}.lib").read_text()):
+            errors.append(f"{code}: output arc changed")
     if (out / f"{DESIGN}_TT.lib").read_text() != view("TT"):
         errors.append("TT view changed")
     return errors
@@ -162,8 +142,6 @@ NO_BUDGET = view("SS", pins=PINS + [("wr_mask", 10.0, 10.0, 5.0, 5.0)])
 ONE_SIDED = view("FF", drop_setup="rst_n")
 NEGATIVE = dict(BUDGET[("func", "ff")], wr_data=(550.0, -2.0))
 UNPARSED = table(BUDGET[("shift", "ss")]) + "wr_data input 12.0\n"
-NO_OUTPUT = table(BUDGET[("func", "ss")], output=False)
-ONE_ARC = view("SS", arc=[item for item in ARC if item[0] != "cell_fall"])
 
 # name, changes, expected exit status, expected line (regular expression)
 CASES = [
@@ -175,10 +153,6 @@ CASES = [
     ("unit", {"view_SS": BAD_UNIT}, 1, r"^BUDGET VIEWS FAIL: .*time unit is not 1ps"),
     ("pin without budget", {"view_SS": NO_BUDGET}, 1, r"^BUDGET VIEWS FAIL: .*input wr_mask has a hold_rising check and no budget"),
     ("one-sided pin", {"view_FF": ONE_SIDED}, 1, r"^BUDGET VIEWS FAIL: .*only one of setup and hold: \['rst_n'\]"),
-    ("output without budget", {"budget_func_ss.txt": NO_OUTPUT, "budget_shift_ss.txt": table(BUDGET[("shift", "ss")], output=False)}, 1,
-     r"^BUDGET VIEWS FAIL: .*output result_valid has a clock-to-output arc and no budget"),
-    ("one-sided output", {"view_SS": ONE_ARC}, 1,
-     r"^BUDGET VIEWS FAIL: .*outputs with only one of cell_rise and cell_fall: \['result_valid'\]"),
 ]
 
 
