@@ -191,9 +191,10 @@ runs of the top-level testbench (``+test=NAME``).
        maximum transition; the top holds every partition input to at most T
        at SS, and the 40 ps setup allowance goes (specification, section 7).
      - The release step ``input_transitions`` (a bar at T in every
-       instance), the sign-off electrical check at the partition pins, the
-       per-instance slack table, and ``tests/view_transition`` for the view
-       merge
+       instance; in the release 1.1 run every partition input at most
+       190.9 ps at SS), the sign-off electrical check at the partition pins,
+       the per-instance slack table, and ``tests/view_transition`` for the
+       view merge
    * - DR-16
      - Closing a new outline against release 1.0's rebudgeted constraint set
        and rebudgeting that set again would give a third version of it.

@@ -17,11 +17,18 @@ a spine and four placed copies of the hardened partition ``vai_partition``.
 
 The outline is 461.592 um by 166.320 um (76,772 um2), an aspect ratio of
 2.78 to 1. It is placed between the rasterizer to the north and the
-register file to the south. The figures in these notes are from the
-release 1.0 run (Release 1.0 Run, section 2) unless another run is named.
-Its final databases hold the same netlists, DEF and parasitics as the top's
-eleventh build and the partition's fourth build, from whose final databases
-the coordinates, wire lengths and cell counts were read. Each partition is
+register file to the south. These notes go with the hand-off of release
+1.1 (Release 1.1 Run). Release 1.1 keeps release 1.0's outline, partition
+layout, pins and grid and rebuilds the top against new partition views.
+The clock arrivals of section 5, the power of section 4.3, the partition
+views and the flat results of section 8 are release 1.1's; the drop of
+section 4.3 came out the same in both releases. The other figures are from
+the release 1.0 run (Release 1.0 Run, section 2) unless another run is
+named: its final databases hold the same netlists, DEF and parasitics as
+the top's eleventh build and the partition's fourth build, from whose final
+databases the coordinates, wire lengths and cell counts were read. The top's
+routing over the partitions (section 3) was not measured again on release
+1.1. Each partition is
 226.368 um by 51.300 um and is fixed at the place given in the following
 table (lower-left corner of the copy, origin at the die's south-west
 corner).
@@ -144,10 +151,10 @@ elsewhere needs the drop analysed again.
 4.3 Power and static drop
 -------------------------
 
-Power at TT on the testbench's workload run is 231.70 mW (top sign-off
-run). Of this, 217.70 mW is the four partitions at 54.425 mW
-each (partition sign-off run) and 14.0 mW is the top's own
-logic, 4.3 mW of it in the clock. The figure is an estimate, because the
+Power at TT on the testbench's workload run is 231.83 mW (release 1.1 top
+sign-off run; release 1.0: 231.70 mW). Of this, 217.70 mW is the four
+partitions at 54.425 mW each (partition sign-off run) and 14.1 mW is the
+top's own logic, 4.3 mW of it in the clock. The figure is an estimate, because the
 SRAMs count only with what their models state and with the analysis's
 2.0 mW for each 256x32 macro and 1.5 mW for each 64x64 macro.
 
@@ -159,7 +166,7 @@ partition's analysis is fed only where the top's M7 straps land on its M6
 pins: 430 landings for each rail in the west copies and 410 in the mirrored
 east copies, taken from the top's final database by
 ``scripts/partition_feed.tcl``. The two levels' drops are summed per rail by
-``scripts/ir_sum.py`` in the following table (release run, top and fed
+``scripts/ir_sum.py`` in the following table (release 1.1 run, top and fed
 partition sign-off runs).
 
 ==== ===================================== ============================ ====== =====
@@ -181,8 +188,9 @@ VDD and 0.693% on VSS.
 ``clk`` enters on the north edge at x = 228.240 um. Its period is 1.0 ns in
 functional mode and 10 ns (100 MHz) in scan shift mode. Uncertainty is
 30 ps for setup and 10 ps for hold, with 5% derating of cells and nets. By
-the top's timing views of the release run, the pin loads the clock with
-14.3 fF at SS, 14.7 fF at TT and 15.2 fF at FF.
+the top's timing views of the release 1.1 run, the pin loads the clock with
+15.1 fF at SS, 15.5 fF at TT and 16.0 fF at FF (release 1.0: 14.3, 14.7
+and 15.2 fF).
 
 The port budgets count from the mean clock arrival at the top's registers,
 to which the SDC refers every input and output delay. Inputs from the
@@ -195,7 +203,8 @@ neighbours' register clocks by the block's mean insertion delay.
 
 The following table gives the clock arrival after an ideal edge at the
 ``clk`` pin, as a chip flow sees it, measured on the release run's final
-database and SPEF by ``scripts/port_clock.tcl``, each arrival midway between
+database and SPEF of release 1.1 by ``scripts/port_clock.tcl`` (committed as
+``runs/port_clock.txt``), each arrival midway between
 its early and late value. The mean is taken over the clock pins of the
 top's registers and of the four partitions. Port registers are the 1,003
 registers in the timing fanout of an input or behind an output, with
@@ -206,18 +215,20 @@ largest distance of a port register from the mean.
 Corner Mean (ps) Port registers, min / mean / max (ps) Port skew (ps) Partition clock
                                                                       pins (ps)
 ====== ========= ===================================== ============== ===============
-SS     298.2     275.5 / 284.9 / 310.2                 22.8           86.9 to 89.6
-TT     226.1     210.8 / 218.6 / 236.4                 15.3           69.8 to 72.3
-FF     185.9     174.3 / 181.5 / 194.9                 11.6           60.2 to 62.5
+SS     295.8     262.2 / 271.0 / 281.6                 33.6           82.8 to 85.2
+TT     224.3     201.0 / 208.6 / 217.6                 23.2           65.3 to 67.7
+FF     184.4     166.7 / 173.7 / 181.8                 17.7           55.5 to 57.7
 ====== ========= ===================================== ============== ===============
 
-The earliest port register at SS is ``u_collect/res_data[7]_reg`` and the latest
-``u_reset_port/rst_n_out_reg``. The sign-off run times the block with the constraint set's
+The earliest port register at SS is ``u_collect/res_data[287]_reg`` and the latest
+``u_ingress/vtx_skid_entry[38]_reg``. The sign-off run times the block with the constraint set's
 BUFx2 driving ``clk``, which adds about 59 ps at SS to every arrival and
-gives a port skew of 22.9 ps at SS against its limit of 50 ps. The
+gives a port skew of 34.1 ps at SS against its limit of 50 ps (release
+1.0: 22.9 ps). The
 partitions' registers arrive 226.0 ps (SS) and 147.0 ps (FF) after
 their clock pins, by the partition's timing views. The largest clock slew at
-a register is 27.5 ps at TT, against a limit of 60 ps (top sign-off run).
+a register is 33.4 ps at TT, against a limit of 60 ps (top sign-off run;
+release 1.0: 27.5 ps).
 
 6 Reset
 =======
@@ -329,18 +340,24 @@ files, also in ``runs/rebudget/before``) and after it (the set in
 ``signoff/vai_partition.budget.toml``). The per-instance table, also
 committed as ``runs/rebudget/per_instance.txt``, gives every partition port
 of the four instances in both modes, setup at SS and hold at FF, with the
-budget's slack, the flat slack and their difference. In the release run's
-final flat run every port meets its budget, the closest by 2.2 ps (hold of ``weight_data`` at FF in ``u_partition_se``).
+budget's slack, the flat slack and their difference. In release 1.1's
+final flat run three ports lie below their budget, every one with positive
+flat slack: the output ``setup_done_slot`` of ``u_partition_nw`` by 8.6 ps
+of setup at SS (flat 617.5 ps) and the input ``weight_valid`` of
+``u_partition_se`` and ``u_partition_ne`` by 0.5 and 2.0 ps of hold at FF
+(flat 50.9 and 49.4 ps). A chip flow that times the block with the
+partition constraint set must therefore allow those three ports those
+amounts. In release 1.0's final flat run every port met its budget, the
+closest by 2.2 ps.
 
 Release 1.0's partition views take every input check at an ideal
 transition and carry no maximum transition at the inputs, while its top
 drives 564 of the 1,300 partition input pins above 200 ps at SS and 33
 above the kit's 320 ps, the worst 372.2 ps at ``u_partition_sw/wr_data[57]``
-(``runs/partition_input_transitions.txt``); timing with the partitions
-then rests on the flat run.
+(release 1.0's ``runs/partition_input_transitions.txt``); timing with
+the partitions then rests on the flat run.
 
-The flow after release 1.0 writes views that state the input transition
-they hold at, for the next release. Each data input (every input but
+Release 1.1's views state the input transition they hold at. Each data input (every input but
 ``clk``) has a maximum transition T = 250 ps, below the kit's 320 ps, and
 its setup check is taken at T, so that a level above that drives the input
 at or below T meets the setup that the partition's paths need. The hold
@@ -353,8 +370,8 @@ must hold every partition data input at or below T; the sign-off
 electrical check judges the partition pins against it at every corner, and
 the release step ``input_transitions`` fails on any pin above T at SS. The
 budget views carry the same T, with each input check raised by the port's
-budget slack alone. The twelfth build's top drives every partition input
-at 190.9 ps or less at SS (``runs/top_route.rst``, section 14).
+budget slack alone. Release 1.1's top drives every partition input
+at 190.9 ps or less at SS (``runs/partition_input_transitions.txt``).
 
 The top's Liberty views are a timing abstract for chip integration, written
 from the functional constraints with ``scan_en`` at 0. For each corner they
@@ -364,11 +381,12 @@ table of each output against its load (1.44 fF to 92.16 fF), the earliest
 and latest clock tree path, and the area. The clock insertion delay is part
 of every arc. The views carry no power data, and each output has one arc
 for both its earliest and its latest arrival. The latest clock tree path
-(rising edge) is 376.6 ps in the SS view, but 63.5 ps in the FF view and
-73.6 ps in the TT view, near the partition clock pins and below the mean
-register arrival of section 5 (185.9 ps at FF, 226.1 ps at TT). Those two
-figures are not the block's insertion delay, and the cause in the view
-writer was not found.
+(rising edge) in release 1.1's views is 396.1 ps at SS and 293.3 ps at TT,
+but 58.7 ps in the FF view, near the partition clock pins and below the
+mean register arrival of section 5 (184.4 ps at FF). That figure is not
+the block's insertion delay, and the cause in the view writer was not
+found. Release 1.0's views had 376.6 ps at SS and, in the same way, 63.5
+ps at FF and 73.6 ps at TT.
 
 Both levels' views are written without the constraint set's BUFx2 driving
 cell, which the model would otherwise count into every input check and
@@ -395,7 +413,8 @@ The following were not checked.
 - The drop is static, with ideal supplies at the bump feed points, and
   the two levels are analysed apart and summed. No dynamic drop and no
   package or bump resistance were analysed.
-- The maximum transition at release 1.0's partition inputs (section 8).
+- The maximum transition at release 1.0's partition inputs (section 8);
+  release 1.1 judges it.
 - No electromigration or current density limit was judged on the grid or
   on signal wires.
 - No signal integrity analysis was run. Crosstalk delay and noise are not

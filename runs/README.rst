@@ -25,6 +25,33 @@ described in the record and section named in the last column.
      - Area
      - Record
    * - 2026-12-26
+     - both
+     - release 1.1 from an empty build folder, ``make signoff`` and
+       ``make handoff``: 23 of 24 release steps (flat_timing failed:
+       REBUDGET FAIL on three ports, no negative slack), partition SIGNOFF
+       PASS, top SIGNOFF OPEN (die-area goal only), HANDOFF PASS; top
+       netlist byte for byte the twelfth build's
+     - +55.5 (top sign-off)
+     - 0
+     - +1.6 (FF, top sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 461.592 x 166.320 um
+     - release_1.1.rst
+   * - 2026-12-26
+     - vai_top
+     - thirteenth build, budget views holding the outputs at SS with a
+       10 ps margin: routing stage extracted -46.4 ps setup at partition
+       outputs and -10.6 ps hold at FF against those views; ECO reroute
+       began with 299 markers, stopped; reverted
+     - -46.4 (extracted, budget views)
+     - -328.7
+     - -10.6 (FF, budget views)
+     - 0
+     - 299 markers in the ECO round, stopped
+     - 461.592 x 166.320 um
+     - top_route.rst, 15
+   * - 2026-12-26
      - vai_top
      - twelfth build against partition views with T = 250 ps on release
        1.0's partition, sign-off: SIGNOFF OPEN (die-area goal only); every

@@ -28,7 +28,10 @@ The ``--record`` run wrote the same 14 figures of each level to
 ``scripts/layout_image.py`` were run on the release build by hand. Their
 outputs are ``runs/port_clock.txt``, the spine cut of section 3 and
 ``runs/vai_top_final.png``, which came out byte for byte as the eleventh
-build's picture.
+build's picture. The files of ``runs/`` that this record names are those
+of commit ``13bd307``; release 1.1 renewed the port clock, transition,
+spine, flat path and per-instance files (Release 1.1 Run, section 1), and
+its layout picture has a file of its own.
 
 2 Verdicts
 ==========
