@@ -67,8 +67,10 @@ the next edge.
 The result port has no ready. ``res_valid`` is high for one cycle for each
 beat. A beat is sent only against a credit, and the register file returns one
 pulse on ``res_credit`` for each entry that it frees. At most 255 credits can
-be outstanding. ``res_data`` is zero after reset and holds the last beat
-while ``res_valid`` is low.
+be outstanding. The register file must grant at least L/2 credits for the
+largest live count L in use (section 6.1), 16 at 32 live attributes, because
+a pixel is dispatched only with credits for all its beats. ``res_data`` is
+zero after reset and holds the last beat while ``res_valid`` is low.
 
 3 Primitive Port Packets
 ========================
@@ -378,11 +380,14 @@ denormal input is read as zero of the same sign, and a denormal result is
 returned as zero of the same sign. A result that is NaN is the canonical
 quiet NaN, 0x7FC00000, whatever the inputs' payloads. Infinities follow IEEE
 754, so inf - inf and 0 x inf give NaN and 1/0 gives infinity with the sign
-of the zero. A result is flushed after rounding, so a value that rounds to a
-magnitude of 2^-126 is kept and a smaller one becomes zero. An exact zero sum
-of an addition follows IEEE 754 (x + (-x) = +0, (-0) + (-0) = -0), and a
-result that rounds to 2^128 or beyond is infinity. These rules apply to
-interpolated attributes only. A flat attribute is never computed.
+of the zero. A result is flushed after rounding to 24 significant bits with
+an unbounded exponent (tininess after rounding, IEEE 754), so a value that
+rounds to a magnitude of 2^-126 is kept and a smaller one becomes zero. An
+exact zero sum of an addition or subtraction of sections 8.2 and 8.3 follows
+IEEE 754 (x + (-x) = +0, (-0) + (-0) = -0), and the interpolated sum of
+section 8.4 gives +0. A result that rounds to 2^128 or beyond is infinity.
+These rules apply to interpolated attributes only. A flat attribute is never
+computed.
 
 8.2 Weights
 -----------
@@ -444,8 +449,8 @@ sum is formed as follows, after denormal inputs are read as zero.
    result beyond the FP32 range gives infinity of the sum's sign.
 
 In every case the error stays within one unit in the last place of the exact
-result, except where cancellation removes the leading bits of a product
-whose low bits were truncated in step 3.
+result, except where cancellation leaves a result that rests on bits
+truncated in step 3, of a0 or of a product.
 
 9 Ordering and Hazards
 ======================

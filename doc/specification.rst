@@ -136,10 +136,11 @@ A pixel is dispatched only with credits reserved for all its beats, 16 at 32
 live attributes. Its first beat leaves 10 cycles after the dispatch and its
 last 25 cycles after. A credit returned for a beat is registered at the port
 and added to the counter in the next cycle, and dispatch compares the counter
-one cycle later. With the register file freeing an entry T cycles after it
-takes a beat, the credit for beat b is usable 10 + b + T + 3 cycles after its
-pixel's dispatch. The next pixel is due 16 cycles after that dispatch and needs
-16 free credits, so the register file must grant
+one cycle later. With the register file's ``res_credit`` pulse for a beat
+sampled T edges after the edge that samples the beat, the credit for beat b is
+usable 10 + b + T + 3 cycles after its pixel's dispatch. The next pixel is due
+16 cycles after that dispatch and needs 16 free credits, so the register file
+must grant
 
    E >= 16 + 10 + T + 3 = 29 + T entries
 
@@ -504,8 +505,8 @@ the workload's activity with 2.0 mW for each 256x32 macro and 1.5 mW for each
 7 Constraints
 =============
 
-Both levels are timed at SS (0.63 V, 100 C) with maximum RC for setup and at FF
-with minimum RC for hold, with 5% OCV on cells and nets and 10% on the
+Both levels are timed at SS (0.63 V, 100 C) for setup and at FF for hold,
+with 5% OCV on cells and nets and 10% on the
 typical-only macros. Uncertainty is 30 ps for setup and 10 ps for hold. The
 top's port budgets are 400 ps on the rasterizer ports and 500 ps on the result
 port and its credit input, counted from the mean clock arrival at the port
