@@ -45,7 +45,7 @@ STITCH_IN    := $(COMMON) flow/stitch.tcl $(BUILD)/place.odb
 CTS_IN       := $(COMMON) flow/cts.tcl $(call hook,cts) $(SDC) $(BLOCKS) $(BUILD)/stitch.odb
 ROUTE_IN     := $(COMMON) flow/route.tcl $(call hook,route_settings) $(SDC) $(BLOCKS) $(BUILD)/cts.odb
 FINISH_IN    := $(COMMON) flow/finish.tcl $(wildcard flow/gds/*) $(BLOCKS) $(BLOCK_GDS) $(BUILD)/eco.odb
-VIEWS_IN     := $(COMMON) flow/views.tcl scripts/view_transition.py $(call hook,views_settings) $(SDC) $(BLOCKS) \
+VIEWS_IN     := $(COMMON) flow/views.tcl scripts/view_transition.py scripts/view_derate.py $(call hook,views_settings) $(SDC) $(BLOCKS) \
                 $(BUILD)/final.odb
 # A block's port slack under its own constraint set, and the views that
 # hold the level above to it (scripts/budget_views.py)

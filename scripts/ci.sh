@@ -71,6 +71,7 @@ function_lane() {
   step budget_views 5 env BUDGET_VIEWS_BUILD=$out/budget_views tests/budget_views/run.sh
   step ir_sum 5 env IR_SUM_BUILD=$out/ir_sum tests/ir_sum/run.sh
   step view_transition 5 env VIEW_TRANSITION_BUILD=$out/view_transition tests/view_transition/run.sh
+  step view_derate 5 env VIEW_DERATE_BUILD=$out/view_derate tests/view_derate/run.sh
 }
 
 # ----------------------------------------------------------------------------
@@ -119,7 +120,7 @@ wait
 # Summary
 # ----------------------------------------------------------------------------
 
-steps="part_func top_func latency formal formal_broken rebudget budget_views ir_sum view_transition part_flow part_check part_util part_vt part_early selftest top_synth top_early"
+steps="part_func top_func latency formal formal_broken rebudget budget_views ir_sum view_transition view_derate part_flow part_check part_util part_vt part_early selftest top_synth top_early"
 passed=0
 failed=0
 echo
