@@ -48,11 +48,12 @@ FINISH_IN    := $(COMMON) flow/finish.tcl $(wildcard flow/gds/*) $(BLOCKS) $(BLO
 VIEWS_IN     := $(COMMON) flow/views.tcl scripts/view_transition.py scripts/view_derate.py $(call hook,views_settings) $(SDC) $(BLOCKS) \
                 $(BUILD)/final.odb
 # A block's port slack under its own constraint set, and the views that
-# hold the level above to it (scripts/budget_views.py)
+# hold the level above to it (scripts/budget_views.py), written on the
+# budget base that the views stage leaves (flow/views.tcl)
 BUDGET_IN    := flow/setup.tcl scripts/flat_timing.tcl scripts/budget_views.py $(SDC) $(BUILD)/final.v \
                 $(BUILD)/$(LEVEL)_ss.spef $(BUILD)/$(LEVEL)_ff.spef \
-                $(foreach file,SS.lib FF.lib TT.lib SS.clock FF.clock TT.clock,$(BUILD)/views/$(LEVEL)_$(file)) \
-                $(BUILD)/views/$(LEVEL).lef
+                $(foreach file,SS.lib FF.lib TT.lib SS.clock FF.clock TT.clock,$(BUILD)/budget_base/$(LEVEL)_$(file)) \
+                $(BUILD)/budget_base/$(LEVEL).lef
 ECO_IN       := $(COMMON) flow/eco.tcl $(call hook,eco_settings) $(call hook,eco) $(SDC) $(BLOCKS) $(BUILD)/route.odb
 
 # A stage reruns when the hash of its inputs changes, never on dates alone:
@@ -157,7 +158,7 @@ $(STAMPS)/budget.done: $(STAMPS)/budget.hash
 	    grep '^flat_timing: partition worst' $(LOGS)/budget_$${mode}_$$corner.log; \
 	  done; \
 	done
-	python3 scripts/budget_views.py $(BUILD)/views $(BUILD)/budget $(BUILD)/budget
+	python3 scripts/budget_views.py $(BUILD)/budget_base $(BUILD)/budget $(BUILD)/budget
 	touch $@
 
 # ----------------------------------------------------------------------------

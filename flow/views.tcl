@@ -80,6 +80,20 @@ if {[info exists input_transition_max_ps]} {
   puts [exec $::env(PYTHON_EXE) $project_dir/scripts/view_transition.py \
     $ideal_lib $limit_lib $nominal_lib $input_transition_max_ps]
   set setup_transition $input_transition_max_ps
+
+  # The base of the budget views (scripts/budget_views.py), which hold this
+  # level's repair at the level above to the port budgets, keeps every
+  # check at the ideal transition, with the same limit on each input. The
+  # setup checks at T lie 30 to 63 ps above the ideal ones at SS, and
+  # against budget views built on them the top's routing stage ended 8.5 ps
+  # of setup short at u_partition_ne/scan_in[3], where the flat run had
+  # left 56 ps above the budget, and its hold repair, held back by that
+  # setup, left -20.6 ps (runs/top_route.rst, section 16).
+  set budget_base_dir $build_dir/budget_base
+  file mkdir $budget_base_dir
+  set budget_nominal_lib $work_dir/${design}_$code.budget_nominal.lib
+  puts [exec $::env(PYTHON_EXE) $project_dir/scripts/view_transition.py \
+    $ideal_lib $ideal_lib $budget_nominal_lib $input_transition_max_ps]
 } else {
   write_timing_model -library_name ${design}_$code $nominal_lib
 }
@@ -119,6 +133,14 @@ set handle [open $views_dir/${design}_$code.clock w]
 puts $handle [format "%s %.3f" [get_property $clock name] $mean_arrival]
 close $handle
 
+# The budget base takes the same offsets, those of the setup checks being
+# measured at T, which is the larger
+if {[info exists budget_base_dir]} {
+  puts [exec $::env(PYTHON_EXE) $project_dir/scripts/view_derate.py \
+    $budget_nominal_lib $table $budget_base_dir/${design}_$code.lib]
+  file copy -force $views_dir/${design}_$code.clock $budget_base_dir/${design}_$code.clock
+}
+
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
@@ -143,4 +165,7 @@ if {$corner eq "ss"} {
     }
   }
   puts "views: $lef keeps to $view_ceiling_layer and below"
+  if {[info exists budget_base_dir]} {
+    file copy -force $lef $budget_base_dir/$design.lef
+  }
 }

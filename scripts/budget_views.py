@@ -5,7 +5,7 @@
 #
 # Usage: scripts/budget_views.py VIEWS_DIR TABLES_DIR OUT_DIR [CONSTRAINTS_DIR]
 #
-# VIEWS_DIR holds the partition's own views (vai_partition_SS.lib, _FF.lib,
+# VIEWS_DIR holds the partition's views (vai_partition_SS.lib, _FF.lib,
 # _TT.lib, vai_partition.lef and the .clock files). TABLES_DIR holds the
 # partition's port slack under its own constraint set, budget_MODE_CORNER.txt
 # for func and shift at ss and ff, as scripts/flat_timing.tcl writes them in
@@ -31,12 +31,13 @@ DESIGN = "vai_partition"
 MODES = ("func", "shift")
 CORNERS = {"ss": "SS", "ff": "FF"}
 
-# The partition views take each data input's setup check at the upper
-# input transition T that the top holds every partition input to, and its
-# hold check at an ideal transition (flow/vai_partition/views_settings.tcl,
-# scripts/view_transition.py), so the offsets are the budget slacks alone.
-# Release 1.0's views took both checks at an ideal transition and added a
-# 40 ps setup allowance here instead.
+# VIEWS_DIR is the budget base that flow/views.tcl writes beside the
+# partition's views: every check at an ideal input transition, with the
+# OCV derates folded in and the input transition limit T on every data
+# input, so the offsets are the budget slacks alone. Release 1.0's views
+# took both checks at an ideal transition without the derates and added a
+# 40 ps setup allowance here; release 1.1's budget views took the setup
+# checks at T.
 
 
 class BudgetError(Exception):

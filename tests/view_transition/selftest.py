@@ -122,6 +122,20 @@ def main(root):
     report("good", code == 0 and "VIEW PASS" in text and not faults,
            f"exit {code}, {text.strip()}; {'; '.join(faults) or 'setup from T, hold ideal, one max_transition'}")
 
+    # The ideal model given twice: every check from it, and the limits
+    folder = root / "same"
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "ideal.lib").write_text(model("blk_ideal", **IDEAL))
+    result = subprocess.run([sys.executable, "scripts/view_transition.py", str(folder / "ideal.lib"),
+                             str(folder / "ideal.lib"), str(folder / "out.lib"), T_PS],
+                            capture_output=True, text=True)
+    text = (folder / "out.lib").read_text() if (folder / "out.lib").is_file() else ""
+    setup = re.search(r"setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(\"([^\"]+)\"\)", text)
+    ok = (result.returncode == 0 and setup is not None and setup.group(1) == IDEAL["setup"]
+          and f"max_transition : {T_PS};" in text and "every check and arc" in text)
+    report("same-model", ok, f"exit {result.returncode}, setup {setup.group(1) if setup else None}, "
+           f"{'limits and header present' if ok else 'wrong output'}")
+
     broken = {
         "other-pin": (model("a", **IDEAL), model("b", **LIMIT).replace('pin("d[0]")', 'pin("d[1]")')),
         "other-check": (model("a", **IDEAL), model("b", **LIMIT).replace("hold_rising", "removal_rising")),
