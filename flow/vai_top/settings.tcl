@@ -273,18 +273,6 @@ set block_delay_buffer  BUFx12f
 set block_delay_stages  12
 set keep_clock_tree     1
 
-# Registers that capture a partition output get their own delay stage
-# where the tree clocks them more than 10 ps before the mean register
-# arrival at SS, from which the partition's port budgets count
-# (flow/vai_top/cts.tcl, Capture registers of partition outputs). In
-# release 1.1's build the capture register of
-# u_partition_nw/setup_done_slot[0] was clocked 45 ps before the mean, and
-# the port ended 8.6 ps of setup below its budget in the final flat run
-# (runs/top_route.rst, section 15.4).
-set boundary_clock_buffer       BUFx4
-set boundary_clock_tolerance_ps 10
-set boundary_clock_rounds       3
-
 # ----------------------------------------------------------------------------
 # Fill and GDS
 # ----------------------------------------------------------------------------
