@@ -388,6 +388,21 @@ the block's insertion delay, and the cause in the view writer was not
 found. Release 1.0's views had 376.6 ps at SS and, in the same way, 63.5
 ps at FF and 73.6 ps at TT.
 
+Release 1.1's views, of both levels, leave the constraint sets' 5% OCV
+derates out of every input check: the view writer ignores timing derates,
+while a level above derates its own paths and the views' arcs but not a
+check. At the partition's inputs that is 7.7 to 12.4 ps of hold at FF and
+11.3 to 24.7 ps of setup at SS (``runs/top_route.rst``, section 16.1), and
+at the top's inputs 11.1 to 13.2 and 17.1 to 30.9 ps, as measured on the
+fourteenth build's top (same record, section 16.4); at
+``weight_valid`` release 1.1's views read 5.1 to 6.4 ps more hold than the
+flat run. A chip flow that times release 1.1's views must add that margin
+at the inputs. The flow after release 1.1 folds the derates into each
+input's checks (``scripts/view_derate.py``), so that its views read 1.8 to
+6.1 ps less hold than flat timing at the pins compared there, and builds
+its budget views on checks at the ideal transition with the derates and
+the limit T (section 16.3 of that record).
+
 Both levels' views are written without the constraint set's BUFx2 driving
 cell, which the model would otherwise count into every input check and
 into the clock pin's arrival. A chip flow adds its own drivers.

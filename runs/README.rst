@@ -25,6 +25,21 @@ described in the record and section named in the last column.
      - Area
      - Record
    * - 2026-12-26
+     - vai_top
+     - fourteenth build: views with the OCV derates folded in, budget
+       views on checks at the ideal transition, a delay stage at each
+       early capture register of a partition output; sign-off: SIGNOFF
+       OPEN (die-area goal only); flat timing: no negative slack,
+       REBUDGET FAIL on 24 output hold items (release 1.1's three cleared);
+       capture stages taken out again
+     - +52.5 (top sign-off)
+     - 0
+     - +6.3 (FF, top sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 461.592 x 166.320 um
+     - top_route.rst, 16
+   * - 2026-12-26
      - both
      - release 1.1 from an empty build folder, ``make signoff`` and
        ``make handoff``: 23 of 24 release steps (flat_timing failed:
