@@ -26,6 +26,19 @@ described in the record and section named in the last column.
      - Record
    * - 2026-12-26
      - vai_top
+     - fifteenth build, flow of d30d961 (views with the derates, budget
+       views on the ideal base, no capture stages): routing stage clean;
+       flat timing REBUDGET PASS in all four instances, no negative
+       slack; no sign-off run
+     - +39.3 (extracted, budget views)
+     - 0
+     - +5.0 (FF, extracted)
+     - 0
+     - 0 router markers
+     - 461.592 x 166.320 um
+     - top_route.rst, 16.6
+   * - 2026-12-26
+     - vai_top
      - fourteenth build: views with the OCV derates folded in, budget
        views on checks at the ideal transition, a delay stage at each
        early capture register of a partition output; sign-off: SIGNOFF
